@@ -107,23 +107,35 @@ ci-early: ci-flow
 
 # Every level is rebuilt to GDS, the slice is signed off before the top,
 # whose levels check needs the slice's whole run, and the project's own
-# scripts follow.  A FAIL verdict stops make; OPEN leaves its misses in the
-# pending lists.
+# scripts follow.  A run that fails does not stop the other level or the
+# own checks: each run's exit status is kept in build/signoff/NAME.exit,
+# every own check runs, and make fails at the end if any of them failed.
+# OPEN leaves its misses in the pending lists and exits 0.
 .PHONY: signoff signoff-slice signoff-top own-checks bump-sources
 
 signoff: signoff-slice signoff-top own-checks
+	@for name in scu_slice scu; do \
+	  status=$$(cat build/signoff/$$name.exit 2>/dev/null || echo missing); \
+	  echo "signoff run $$name: exit $$status"; \
+	  test "$$status" = 0 || failed=1; \
+	done; test -z "$$failed"
 
 signoff-slice: final-slice abstract-slice
-	signoff run signoff/scu_slice.toml -j $(SIGNOFF_CORES)
+	@mkdir -p build/signoff
+	signoff run signoff/scu_slice.toml -j $(SIGNOFF_CORES); echo $$? > build/signoff/scu_slice.exit
 
 signoff-top: final-top bump-sources signoff-slice
-	signoff run signoff/scu.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/scu.toml -j $(SIGNOFF_CORES); echo $$? > build/signoff/scu.exit
 
 bump-sources: $(TOP_DIR)/pdn.odb
 	openroad -no_init -exit -python scripts/bump_sources.py $(TOP_DIR)/pdn.odb signoff/scu.bumps.toml --check
 
-# The own checks read the final databases, so they follow both runs.
+# The own checks read the final databases, so they follow both runs.  Each
+# list goes on past a failed check (make -k), and the target fails if any
+# check failed.
 own-checks: signoff-top
-	$(MAKE) --no-print-directory scan-shift-slice scan-shift-top xcheck-rtl xcheck-netlist sim-cases
-	$(MAKE) --no-print-directory flat-sta flat-sta-cases check-targets check-targets-cases
-	$(MAKE) --no-print-directory check-top-bands check-top-bands-cases
+	@status=0; \
+	$(MAKE) -k --no-print-directory scan-shift-slice scan-shift-top xcheck-rtl xcheck-netlist sim-cases || status=1; \
+	$(MAKE) -k --no-print-directory flat-sta flat-sta-cases check-targets check-targets-cases || status=1; \
+	$(MAKE) -k --no-print-directory check-top-bands check-top-bands-cases || status=1; \
+	exit $$status

@@ -50,10 +50,10 @@ $(1)/detail_route.sha256: $(1)/global_route.odb FORCE
 $(1)/route.odb: $(1)/detail_route.sha256
 	LEVEL=$(2) LEVEL_DIR=$(1) LEVEL_SDC=$(3) $$(OPENROAD) -log $(1)/logs/detail_route.log flow/stages/detail_route.tcl
 
-# Where the ECO's incremental detailed route stops, the block is routed
-# again whole from the ECO's guides.
+# Where the ECO's incremental detailed route stops after its retries, the
+# block is routed again whole from the ECO's guides.
 $(1)/eco.sha256: $(1)/route.odb FORCE
-	$$(call stage_stamp,$(1)/route.odb $(3) $(4) flow/stages/eco_extract.tcl flow/stages/eco.tcl flow/stages/eco_reroute.tcl $$(stage_helpers) $$(flow_helpers))
+	$$(call stage_stamp,$(1)/route.odb $(3) $(4) flow/stages/eco_extract.tcl flow/stages/eco.tcl flow/stages/eco_route.tcl flow/stages/eco_reroute.tcl $$(stage_helpers) $$(flow_helpers))
 $(1)/eco.odb: $(1)/eco.sha256
 	rm -f $(1)/eco_global.odb
 	LEVEL=$(2) LEVEL_DIR=$(1) LEVEL_SDC=$(3) $$(OPENROAD) -log $(1)/logs/eco_extract.log flow/stages/eco_extract.tcl

@@ -379,49 +379,8 @@ proc destroy_changed_wires {block signatures} {
   return $touched
 }
 
-# The router can stop on a pin without an access point (DRT-1231), also on
-# nets that the edit did not touch.  Those nets lose their wires and the
-# route runs again.  Should it stop a second time, every signal net is
-# routed afresh from its guides.
-proc route_with_retry {block stage} {
-  global report_dir
-  set log $report_dir/$stage.route.log
-  for {set attempt 1} {1} {incr attempt} {
-    set command [list detailed_route -output_drc $report_dir/$stage.drc.rpt \
-      -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1]
-    if {![catch {tee -file $log $command} message]} {
-      break
-    }
-    set reader [open $log]
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $reader]]
-    close $reader
-    if {$attempt == 3 || [llength $pins] == 0} {
-      error "detailed route $stage: $message"
-    }
-    if {$attempt == 2} {
-      set nets [lmap net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set net
-      }]
-    } else {
-      set nets {}
-      foreach {line pin} $pins {
-        set split [string last / $pin]
-        set inst  [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-        lappend nets [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-      }
-    }
-    foreach net $nets {
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "kit route $stage: [expr {[llength $pins] / 2}] pins without access, [llength $nets] nets routed again"
-  }
-  set violations [detailed_route_num_drvs]
-  puts "kit route $stage: $violations violations left"
-  return $violations
-}
+# route_with_retry: flow/stages/eco_route.tcl
+source $script_dir/../stages/eco_route.tcl
 
 # ----------------------------------------------------------------------------
 # Extracted timing

@@ -32,6 +32,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # so the channels keep their tracks for the slice inputs.  The M7 straps
 # cross everything and the M8 and M9 mesh above carries the bumps, one
 # rail's bumps 50 um apart.
+#
+# The fourth pass had M7 at a 10.8 um pitch and M8 and M9 at 25 um.  Its
+# static drop, read with each slice's current spread along its M6 supply
+# pins, was 3.5% against the 2.0% of the top's share; with the resistance
+# of M7 taken out it fell by 0.5 points, and with that of M8 and M9 cut to
+# 0.4 times (twice the straps, and their vias) by 0.7 points.  Both meshes
+# are therefore twice as dense.  M8 and M9 carry no signal, and M7 gives
+# up a tenth more of its tracks.
 set slices {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "scu_slice"} {
@@ -64,9 +72,9 @@ add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing -pitch 
 add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch \
   -offset [format %.3f $east_start] -number_of_straps 1
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 4.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 4.0
 
 # pdngen's default via arrays break the deck's V6 and V8 spacing, so those
 # connections get their own cut pitch.

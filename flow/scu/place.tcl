@@ -151,6 +151,46 @@ repair_design_all_modes
 upsize_slew_drivers $report_dir/place.slew.rpt -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100
 detailed_placement -max_displacement {150 30}
+
+# The channel rows between the slices hold repeaters only: they are fed
+# from the ends of their rails, and cells of the units there are far from
+# the rest of their logic.  In the fourth pass 14 cells of u_regs were
+# legalised into them from the west strip.  Such cells go back to the east
+# side of the west strip, and only they are legalised again, each time a
+# little further west, until none is left in the column.
+for {set round 1} {1} {incr round} {
+  set evicted {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![string match u_* [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$x + [$master getWidth] > $column_west && $x < $column_east} {
+      $inst setLocation [expr {$column_west - [dbu [expr {2.0 * $round}]] - [$master getWidth]}] $y
+      lappend evicted $inst
+    }
+  }
+  puts "placement: round $round, [llength $evicted] cells of the units taken out of the channel rows"
+  if {[llength $evicted] == 0} {
+    break
+  }
+  if {$round == 6} {
+    error "cells of the units still legalised into the channel rows after five rounds"
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $evicted $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 optimize_mirroring
 check_placement -verbose
 

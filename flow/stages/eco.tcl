@@ -8,6 +8,7 @@ source $script_dir/../scripts/level.tcl
 source $script_dir/../scripts/scan.tcl
 source $script_dir/../scripts/report.tcl
 source $script_dir/../scripts/checks.tcl
+source $script_dir/eco_route.tcl
 
 set block [open_level $level_dir/route.odb]
 read_level_sdc
@@ -99,11 +100,10 @@ global_route -end_incremental -allow_congestion -congestion_report_file $report_
 # incremental detailed route below stops.
 write_db $level_dir/eco_global.odb
 
-detailed_route \
-  -output_drc $report_dir/eco_route.drc.rpt \
-  -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
-set violations [detailed_route_num_drvs]
-puts "eco route: $violations violations left"
+# A stop on a pin without an access point (DRT-1231) takes that pin's net
+# out and routes again, up to three times; after that the stage fails, and
+# make falls back to eco_reroute.tcl.
+set violations [route_with_retry $block eco_route "eco route" 3 0]
 
 # Markers left here go on to the final stage, as after the first detailed
 # route, and are judged by sign-off on the streamed layout.
