@@ -127,7 +127,7 @@ place-top: $(TOP_DIR)/place.odb
 cts-top: $(TOP_DIR)/cts.odb
 eco-top: $(TOP_DIR)/eco.odb
 route-top: $(TOP_DIR)/route.odb
-final-top: $(TOP_DIR)/final.gds $(IMAGE_DIR)/scu_route.png
+final-top: $(TOP_DIR)/final.gds $(IMAGE_DIR)/scu_route.png $(IMAGE_DIR)/scu_route_upper.png
 
 slice_views          = $(SLICE_DIR)/abstract/scu_slice.lef $(SLICE_DIR)/abstract/scu_slice_slow.lib \
                        $(SLICE_DIR)/abstract/scu_slice_fast.lib $(SLICE_DIR)/abstract/scu_slice_typical.lib
@@ -152,6 +152,9 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/place.sha256
 
 # The slices are routed as their abstracts and streamed from their own GDS.
 $(eval $(call routed_stages,$(TOP_DIR),scu,$(TOP_SDC),$(slice_views),$(SLICE_DIR)/abstract/scu_slice.lef $(SLICE_DIR)/final.gds))
+
+# The top is drawn in two pictures, M2 to M4 and M5 to M7, by one run.
+$(IMAGE_DIR)/scu_route_upper.png: $(IMAGE_DIR)/scu_route.png ;
 
 # ============================================================================
 # Floorplan and scan targets
