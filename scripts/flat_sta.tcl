@@ -263,6 +263,27 @@ foreach {item side} {setup max hold min} {
 
 # The enables set to don't-care are no endpoints in silicon, where they are
 # held at 1, so they are left out of the count.
+#
+# check_setup also lists every endpoint that no clocked arrival reaches, even
+# where a set_max_delay bounds the unclocked path and gives it a slack.  In
+# mode shift test_mode bypasses the reset synchronizers, so the raw resets,
+# which have no input delay but a one-period bound, are the only arrival at
+# core_live, reset_seen and the slices' reset registers.  An endpoint with
+# such a bounded path is timed, as sign-off's audit counts it, and is left out
+# as well; one without any path still counts.
+proc bounded_endpoint {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    return 0
+  }
+  foreach end [find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1] {
+    if {[$end is_path_delay]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 sta::redirect_string_begin
 set code [catch {check_setup -verbose -unconstrained_endpoints} clean]
 set setup_text [sta::redirect_string_end]
@@ -273,6 +294,7 @@ close $file
 set reported  -1
 set endpoints {}
 set held      0
+set bounded   {}
 set unparsed  {}
 foreach line [split $setup_text \n] {
   set name [string trim $line]
@@ -286,18 +308,26 @@ foreach line [split $setup_text \n] {
     lappend unparsed $name
   } elseif {[dict exists $dont_care $name]} {
     incr held
+  } elseif {[bounded_endpoint $name]} {
+    lappend bounded $name
   } else {
     lappend endpoints $name
   }
 }
 
+if {[llength $bounded] > 0} {
+  set note [format "NOTE  %-36s %12s  %s" $key.bounded [llength $bounded] "endpoints timed only under set_max_delay from unclocked inputs: [lrange $bounded 0 2]"]
+  lappend rows $note
+  puts $note
+}
+
 if {$code != 0 || ![string is boolean -strict $clean] || [llength $unparsed] > 0
-    || ($reported >= 0 && $reported != [llength $endpoints] + $held)
+    || ($reported >= 0 && $reported != [llength $endpoints] + $held + [llength $bounded])
     || ($reported < 0 && !$clean)} {
   add_row unconstrained 0 "-" "check_setup not read: $clean [lrange $unparsed 0 2]"
 } else {
   add_row unconstrained [expr {[llength $endpoints] == 0}] [llength $endpoints] \
-    "unconstrained endpoints[expr {[llength $endpoints] ? ": [lrange $endpoints 0 2]" : ""}], $held don't-care enables left out"
+    "unconstrained endpoints[expr {[llength $endpoints] ? ": [lrange $endpoints 0 2]" : ""}], $held don't-care enables and [llength $bounded] bounded ones left out"
 }
 
 write_rows

@@ -12,6 +12,7 @@
 #   hold_uncertainty       slow  hold           hold uncertainty raised to 400 ps
 #   reference_over_slices  slow  hold           port reference taken over the slices' registers too
 #   open_lane_outputs      slow  unconstrained  output delays of the lane ports removed
+#   unbounded_reset        fast  unconstrained  reset bypass on, rst_core_n's set_max_delay removed
 
 import argparse
 import os
@@ -19,7 +20,7 @@ import re
 import shutil
 
 CASES = ("missing_spef", "slice_not_linked", "unannotated_net", "short_period",
-         "hold_uncertainty", "reference_over_slices", "open_lane_outputs")
+         "hold_uncertainty", "reference_over_slices", "open_lane_outputs", "unbounded_reset")
 
 
 def edit(path, pattern, replacement, count):
@@ -70,7 +71,8 @@ def main():
 
     constraints = os.path.join(args.out, "constraints")
     func_sdc = os.path.join(constraints, "scu_func.sdc")
-    if args.case in ("short_period", "hold_uncertainty", "reference_over_slices", "open_lane_outputs"):
+    if args.case in ("short_period", "hold_uncertainty", "reference_over_slices", "open_lane_outputs",
+                     "unbounded_reset"):
         os.remove(constraints)
         shutil.copytree(args.constraints, constraints)
 
@@ -93,6 +95,13 @@ def main():
         edit(func_sdc, r"^(source /opt/signoff/sdc\.tcl)$", r"namespace delete ::clock_arrival::sta\n\1", 1)
     elif args.case == "open_lane_outputs":
         edit(func_sdc, r"^set_output_delay .*\$lane_outputs$", "", 2)
+    elif args.case == "unbounded_reset":
+        # With the synchronizer bypass on, as in mode shift, the raw resets
+        # are the only arrival at core_live, reset_seen and the slices' reset
+        # registers.  rst_reg_n keeps its bound, so reset_seen stays timed,
+        # and rst_core_n loses its own, which leaves the others untimed.
+        edit(func_sdc, r"^set_case_analysis 0 \[get_ports test_mode\]$", "set_case_analysis 1 [get_ports test_mode]", 1)
+        edit(func_sdc, r"^set_max_delay \$core_period -ignore_clock_latency -from \[get_ports rst_core_n\]$", "", 1)
     print(f"flat_sta_faults: {args.case} written to {args.out}")
 
 
