@@ -62,6 +62,7 @@ FORCE:
 
 -include flow/physical.mk
 include scripts/checks.mk
+include scripts/ir.mk
 include tests/sim.mk
 include eco/kit_update.mk
 
@@ -138,4 +139,5 @@ own-checks: signoff-top
 	$(MAKE) -k --no-print-directory scan-shift-slice scan-shift-top xcheck-rtl xcheck-netlist sim-cases || status=1; \
 	$(MAKE) -k --no-print-directory flat-sta flat-sta-cases check-targets check-targets-cases || status=1; \
 	$(MAKE) -k --no-print-directory check-top-bands check-top-bands-cases || status=1; \
+	$(MAKE) -k --no-print-directory check-ir-top check-ir-top-cases || status=1; \
 	exit $$status
