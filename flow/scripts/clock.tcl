@@ -454,3 +454,42 @@ proc split_far_clock_sinks {block distance_um buffer_master} {
   }
   puts "clock: $added buffers for $served flops more than $distance_um um from their leaf"
 }
+
+# Puts a chain of buffers ahead of the clock pin of every hardened block
+# that has one named pin_name, placed at the pin, so that the block's
+# registers see the clock later.
+proc delay_block_clocks {block pin_name buffer_master count} {
+  set master [[ord::get_db] findMaster $buffer_master]
+  set added  0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set clock [$inst findITerm $pin_name]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    set box [$clock getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set net [$clock getNet]
+    for {set index 0} {$index < $count} {incr index} {
+      set name   [$inst getName]_clock_delay_$index
+      set buffer [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block ${name}_net]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net $output
+      incr added
+    }
+    $clock disconnect
+    $clock connect $net
+  }
+  if {$added == 0} {
+    error "no block with a clock pin $pin_name"
+  }
+  puts "clock: $added delay buffers ahead of the blocks' $pin_name pins"
+}

@@ -54,40 +54,8 @@ read_spef $slice_dir/final.spef
 # Timing model
 # ----------------------------------------------------------------------------
 
-# The model's constraints are scalars, taken at one input edge.  Without an
-# input transition that edge is ideal, and in the fourth pass the top drove
-# most slice inputs with 200 to 500 ps edges: flat timing read -17.1 ps on
-# scan_in[4] into slice 2 where the model gave +47.3 ps.  Every data input
-# therefore gets a transition limit, which the top's repair must meet, and
-# the slow view is taken at that edge.  The fast view keeps ideal edges,
-# which are the pessimistic ones for hold.
-set input_transition_ps 80.0
-if {$corner eq "slow"} {
-  set_input_transition $input_transition_ps [all_inputs -no_clocks]
-}
-
-set lib_file $abstract_dir/scu_slice_$corner.lib
-write_timing_model -library_name scu_slice_$corner -cell_name scu_slice $lib_file
-
-set reader [open $lib_file]
-set lines  [split [read $reader] \n]
-close $reader
-set limited 0
-set output {}
-foreach line $lines next [lrange $lines 1 end] {
-  lappend output $line
-  if {[regexp {^(\s*)direction : input;$} $line -> indent] && ![string match "*clock : true;*" $next]} {
-    lappend output "${indent}max_transition : $input_transition_ps;"
-    incr limited
-  }
-}
-if {$limited == 0} {
-  error "no data input found in $lib_file"
-}
-set writer [open $lib_file w]
-puts -nonewline $writer [join $output \n]
-close $writer
-puts "abstract: $limited data inputs of $lib_file limited to $input_transition_ps ps"
+write_timing_model -library_name scu_slice_$corner -cell_name scu_slice \
+  $abstract_dir/scu_slice_$corner.lib
 
 # ----------------------------------------------------------------------------
 # Abstract LEF

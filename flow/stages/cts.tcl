@@ -68,6 +68,16 @@ if {$level eq "scu"} {
   balance_clock_leaves $block BUFx2_ASAP7_75t_L 10.0 90
 }
 
+# The slices' flops then see the clock about 80 ps before the top's own
+# registers at SS (pass5 trial: slice pins at 173 to 207 ps, 412 ps inside,
+# top leaves at 675 ps).  The lane_ready inputs, whose budget counts from
+# the top's registers, missed setup by 33 ps, while every path from a slice
+# to the top had 100 ps or more to spare.  Each slice's clock pin therefore
+# takes two more buffers, about 42 ps.
+if {$level eq "scu"} {
+  delay_block_clocks $block clk_core BUFx12_ASAP7_75t_L 2
+}
+
 # The SRAMs take their clock ahead of the flops at the slow corner: in the
 # slice by 80 ps, which the read stage gains, at the top by 50 ps.  The early
 # edge covers most of the 50 ps hold that the macros need on their inputs.
