@@ -93,8 +93,13 @@ ci-bench:
 
 # The tag queue of the dispatch selector never holds more than five pairs,
 # which is why its full flag is unreachable; the second task must fail.
+# The resolved bit of a completion entry is read only by its retire term,
+# and a mutant that sets it in the entry's load without allocation never
+# changes that term; the tasks with one-cycle resets or a free read_done
+# must fail.
 ci-proof:
 	sby -f --prefix build/proof/tags tests/coverage/scu_tag_queue_bound.sby
+	sby -f --prefix build/proof/resolved tests/coverage/scu_dispatch_resolved.sby
 
 ci-flow: place-slice synth-top
 

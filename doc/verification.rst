@@ -240,11 +240,15 @@ or ``%Error``. Each run must be started from the repository root, because run
 ``edges`` reads ``tests/cases/``. The clock gate cell model must stay out of
 ``design.json``, since sign-off brings its own cell models.
 
-The proof of section 8 is run from the repository root with SymbiYosys, for
-example ``sby --prefix build/proofs/tag_queue -f
-tests/coverage/scu_tag_queue_bound.sby``. It has two tasks on ``abc pdr``.
+The proofs of section 8 are run from the repository root with SymbiYosys,
+as ``make ci-proof`` does. The tag queue proof
+(``tests/coverage/scu_tag_queue_bound.sby``) has two tasks on ``abc pdr``.
 Task ``bound`` must pass, and task ``bound_four`` is expected to fail, which
-SymbiYosys reports as a pass.
+SymbiYosys reports as a pass. The proof of the completion entry's resolved
+bit (``tests/coverage/scu_dispatch_resolved.sby``) has two tasks on smtbmc
+with z3 (k-induction at depth 4), ``slice`` and ``table``, which must pass,
+and two that are expected to fail on ``abc bmc3``, ``slice_short_reset`` and
+``table_free_done``. It takes about 5 s.
 
 7 Limits
 ========
@@ -351,7 +355,7 @@ The survivors and their outcomes are listed below.
      - caught by run ``registers``: the carry into bit 18 no longer waits for bit 16, which first matters when the count passes from 0x2FFFF to 0x30000. The run holds every slice and reads the counter every 2,048 cycles until it passes 0x30000, and in the seed 4 draw the next read gives 463,536 against the bench's bounds of 201,348 to 201,472
    * - ``scu_dispatch_complete.sv:85``, entry 4 always resolved
      - 4
-     - not reachable: the term is used only when the entry is loaded without an allocation. Apart from its own resolve, that happens at its retirement and at a ``read_done`` of tag 4, and both follow its resolve, so the resolved bit is already 1
+     - not reachable: the term is used only when the entry is loaded without an allocation. Apart from its own resolve, that happens at its retirement and at a ``read_done`` of tag 4, and both follow its resolve, so the resolved bit is already 1. ``tests/coverage/scu_dispatch_resolved.sby`` proves that the mutant's retire term, the only reader of the bit, always equals the design's. It does so in two parts, the dispatch with free inputs and one selector with its slice input, assuming reset pulses of at least four cycles, ``scan_en`` at 0, map grants only to a request and reads issued only from a valid head. Its task that allows one-cycle resets fails, because a ``read_done`` from before the reset then names tag 4, and so does its task that lets ``read_done`` name any tag
    * - ``scu_dispatch_select.sv:338``, slice 2 tag queue never full
      - 4
      - not reachable: a tag waits from the pick of its pair to the pair's ``read_done``, and the pick, count and dispatch registers and the two-entry dispatch queue of the slice hold at most five pairs, so the eight-entry queue never fills. ``tests/coverage/scu_tag_queue_bound.sby`` proves the bound of five for one selector and its slice input with free inputs, and its task with a bound of four fails
