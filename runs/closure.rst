@@ -293,3 +293,102 @@ The top's worst drop is read inside slices 2 and 3 (x = 137 um); how the
 top grid reaches the slices' M6 supply pins has not been analysed yet. The flat setup miss is a scan input timed in
 mode func over the column's length, and the unconstrained endpoints in
 mode shift were not traced.
+
+9 Fifth pass
+============
+
+9.1 ECO route
+-------------
+
+The slice's ECO stage stopped again on the same scan enable pin::
+
+   [ERROR DRT-1231] Pin u_count/u_count_register/g_group\[5\].value\[44\]$_SDFF_PP0_/SE does not have access point
+
+The route now takes the net of such a pin out and routes again, up to three
+times, before the stage fails over to the whole reroute
+(``flow/stages/eco_route.tcl``). In the slice the second route passed the
+pin, but it ended with 410 markers that no iteration removed::
+
+   364 violation type: Metal Spacing
+    32 violation type: Short
+     8 violation type: Lef58CutSpacingTable
+     6 violation type: Lef58EolKeepOut
+
+Each lay between one of 110 clock nets and an M1 or M2 rail, on wires that
+the first route had left clean. The clock nets keep the double spacing rule
+of the tree, which the incremental route applied to the pin shapes that the
+first route had allowed. With the rules cleared on the ECO's database, the
+same route ended in its first iteration with no marker. The ECO now clears
+them before it routes.
+
+9.2 Top power grid
+------------------
+
+Sign-off draws each slice's whole power (42.9 mW) at one node tied to the
+slice's supply pins at its centre. The pass4 figure (11.1%) is that node:
+the M6 pin segments carry current from the M7 straps at x = 133.2 and
+144.0 um to x = 137.3 um, up to 5 mA each (``ir/VDD.current.csv``). In a
+slice the current is drawn along the whole length of its eight M6 pins a
+rail. The project's own check (``make check-ir-top``) places 280 taps a
+rail on each slice's pins and shares the slice's power between them. Trials
+on the pass4 database, with PSM and the bump sources of the limits:
+
+.. list-table:: Top static drop, pass4 database
+   :header-rows: 1
+
+   * - Model and grid
+     - VDD
+     - VSS
+     - Worst place
+   * - each slice at one node, pass4 grid (sign-off run)
+     - 11.1%
+     - 10.2%
+     - slice centres
+   * - each slice at one node, pass5 grid (PSM trial)
+     - 5.7%
+     - not run
+     - slice centres
+   * - taps, pass4 grid (``check-ir-top``)
+     - 3.56%
+     - 3.55%
+     - channel row at x = 43 um, slice 3's lowest VSS pin
+   * - taps, pass5 grid (``check-ir-top``, pass4 placement)
+     - 2.84%
+     - 2.79%
+     - channel row at x = 43 um
+
+With every resistance taken out layer by layer, the worst place of pass4
+(with the slices unloaded) owed almost all of its 16.2 mV to M1 and M2: the
+14 cells of ``u_regs`` legalised into the channel row draw their current
+along 0.018 um rails from the last M5 strap of the west strip. With the
+slices loaded, M7 was worth 0.5 points and M8 and M9 0.7 points. The pass5
+grid has M7 at 5.4 um and M8 and M9 at 12.5 um, and placement takes every
+unit cell out of the channel rows (46 cells in the trial, none left after
+five rounds).
+
+9.3 Slice input edges
+---------------------
+
+Flat timing read -17.1 ps on ``scan_in[4]`` into slice 2 where the slice
+model gave +47.3 ps. The model's constraints are scalars taken at an ideal
+input edge, while the top drove that pin with a 323.5 ps edge, which slows
+the slice's first buffer from about 25 to 80.6 ps. A placement estimate of
+the top found most of the 876 slice input pins above 200 ps and 179 above
+320 ps. An 80 ps transition limit on the model's inputs, with the slow view
+taken at that edge, made the top's placement put 218 repeaters into the
+mouth of the channel between slices 1 and 2, where the write pins that face
+the SRAMs are reached (2 before). The trial's global route after the tree
+overflowed there (838) and ``lane_ready`` reached ``u_regs`` 409 ps late. A
+150 ps limit still put 158 repeaters there. The limit was taken out again,
+and the slow edges at the slice pins stay open.
+
+9.4 Top clock
+-------------
+
+After the tree the slices' flops saw the clock about 80 ps before the top's
+registers at SS (slice pins at 173 to 207 ps plus 412 ps inside the slice,
+top leaves at 675 ps). The ``lane_ready`` inputs, budgeted from the top's
+registers, missed setup by 33.4 ps, while every path from a slice to the
+top had 144.5 ps or more. Two BUFx12 ahead of each slice's clock pin (about
+42 ps) gave +4.0 ps worst slack after the tree in a trial on the same
+placement, with hold met at both corners.
