@@ -45,6 +45,7 @@ foreach net [$block getNets] {
   }
 }
 puts "kit repair: $rerouted nets routed again from their guides"
+clear_route_rules $block
 set violations [route_with_retry $block kit_repair "kit route" 1 1]
 
 # ----------------------------------------------------------------------------

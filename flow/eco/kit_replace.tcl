@@ -115,6 +115,7 @@ global_connect
 legalize_changed $block $masters
 puts "kit replace: [destroy_changed_wires $block $signatures] nets lose their wires"
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/kit_replace.congestion.rpt
+clear_route_rules $block
 route_with_retry $block kit_replace "kit route" 1 1
 
 write_db $level_dir/kit_replace.odb

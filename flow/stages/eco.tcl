@@ -97,8 +97,23 @@ puts "eco: $touched nets changed"
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco.congestion.rpt
 
 # Kept for eco_reroute.tcl, which routes every net again where the
-# incremental detailed route below stops.
+# detailed route below stops.
 write_db $level_dir/eco_global.odb
+
+# The incremental detailed route kept what it could not mend: in the fifth
+# pass of the slice 717 markers (375 shorts) on the repaired input nets of
+# u_input, unchanged from the fifth iteration to the 64th.  Every signal
+# wire is therefore taken out, and the block is routed again in detail
+# along the guides of the global route above, so that the repairs keep the
+# wires they were sized for.
+set destroyed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "eco: wires of $destroyed nets taken out"
 
 # A stop on a pin without an access point (DRT-1231) takes that pin's net
 # out and routes again, up to three times; after that the stage fails, and

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_route.tcl  incremental detailed route of an ECO, with retries
+# eco_route.tcl  detailed route of an ECO, with retries
 # ============================================================================
 #
 # Sourced by the post-route ECO stage (eco.tcl) and by the kit-update ECO
@@ -17,18 +17,6 @@
 
 proc route_with_retry {block stage prefix pin_rounds whole_round} {
   global report_dir
-
-  # The clock nets keep their wires, but with their non-default rules on,
-  # the incremental route counted 410 spacing markers between 110 clock
-  # nets and the rails on wires that the first route had left clean, and
-  # kept them through 64 iterations.  With the rules taken off before the
-  # route, none remained.
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      $net setNonDefaultRule NULL
-    }
-  }
-
   set log $report_dir/$stage.route.log
   set rounds [expr {$pin_rounds + ($whole_round ? 1 : 0)}]
   for {set attempt 0} {1} {incr attempt} {
@@ -75,4 +63,17 @@ proc route_with_retry {block stage prefix pin_rounds whole_round} {
   set violations [detailed_route_num_drvs]
   puts "$prefix $stage: $violations violations left"
   return $violations
+}
+
+# Where the clock nets keep their wires through an incremental route, their
+# non-default rules made the router count 410 spacing markers between 110
+# clock nets and the rails of the slice, on wires that the first route had
+# left clean, and keep them through 64 iterations.  With the rules taken
+# off before the route, none remained.
+proc clear_route_rules {block} {
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
 }
