@@ -76,7 +76,9 @@ read_verilog $top_netlist
 link_design scu
 
 set linked [llength [get_cells -hierarchical -quiet *]]
-set slice_count [llength [get_cells -quiet u_slice*]]
+# The slices are found by their reference, since the top's own cells at a
+# slice's clock pin (u_sliceN_clock_delay_M) share the name's start.
+set slice_count [llength [get_cells -quiet -filter "ref_name == scu_slice" *]]
 if {$slice_count != 4 || [llength [get_cells -quiet u_slice0/*]] == 0} {
   add_row link 0 $slice_count "expected four linked scu_slice instances with their own cells"
   write_rows
