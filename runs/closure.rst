@@ -392,3 +392,80 @@ registers, missed setup by 33.4 ps, while every path from a slice to the
 top had 144.5 ps or more. Two BUFx12 ahead of each slice's clock pin (about
 42 ps) gave +4.0 ps worst slack after the tree in a trial on the same
 placement, with hold met at both corners.
+
+9.5 ECO route, second change
+----------------------------
+
+On the fresh build the slice's incremental ECO route, with the rules
+cleared, kept 717 markers instead (375 shorts, 200 end-of-line keep-outs,
+mostly on the repaired input nets of ``u_input``), unchanged from the fifth
+iteration to the 64th. The ECO now takes every signal wire out and routes
+the block again in detail along the guides of its incremental global route.
+That ended with no marker at both levels (slice: 21,970 nets, top: 28,788).
+On the slice it also routed the clock nets again, and the write register's
+group 1 came out later. Its leaf net takes 95.4 ps against 76.4 ps in the
+incremental trial, and port skew rose to 59.2 ps. A trial that kept the
+clock wires of the first route and routed only the signal nets (rules
+cleared) made the clock later still (flops 379.7 to 501.2 ps, against 368.8
+to 482.2 ps), so the clock tree of that group is the next pass's work.
+
+9.6 Sign-off and own checks of pass5
+------------------------------------
+
+Both levels were built by one ``make signoff`` from an empty build folder on
+a fresh clone. It was stopped once after the slice's ECO gave 717 markers
+and resumed after the change of section 9.5; the stages before the ECO kept
+their stamps. The sign-off runs were repeated with ``--record`` once the
+pending rows were updated.
+
+.. list-table:: Sign-off, pass5
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Open
+   * - scu_slice
+     - SIGNOFF OPEN, 26 checks pass
+     - hold -4.7 ps at FF (one SRAM data input), port skew 59.2 ps at SS
+   * - scu
+     - SIGNOFF OPEN, 27 checks pass
+     - static drop 15.5% (VSS) and 11.3% (VDD), levels
+
+Setup at the top is +4.0 ps and hold +2.2 ps at FF, with no slew miss; the
+tree and the clock delay buffers of section 9.4 settled ``lane_ready``.
+The worst drop of the top is no figure of sign-off's slice model. It lies
+at the clock delay buffers of slice 2, which stand in the channel rows
+beside ``u_desc_ram`` (y 155.5 to 157.7 um). The SRAM and its halo cut the
+west strip's rows there, so those rails have no feed at their west end and
+reach the grid only in the east band, 190 um away, through 0.018 um wide
+M2. At the slice centres sign-off reads 4.0 to 5.7%; the own check, with
+the slices' current spread through taps, reads at most 2.01% at the slice
+pins.
+
+.. list-table:: Own checks, pass5
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan shift, slice and top
+     - pass, 2 chains (11 s) and 12 chains (197 s)
+   * - Four-state check, RTL and netlists
+     - pass
+   * - Block targets
+     - pass: channels hold repeaters only, SLVT 1.31%, aspect 1.327
+   * - Routed-top band check
+     - pass, none of 6,252 M6, V5 and V6 shapes in a band
+   * - Top static drop with taps (``make check-ir-top``)
+     - fail, 15.61% VSS and 11.83% VDD in the channel rows above; slice pins up to 2.01%
+   * - Flat timing
+     - fail: func setup -52.0 ps at SS (``scan_in[7]`` into slice 3's scan
+       input, a slow edge at the slice pin), hold -4.7 ps at FF (the slice's
+       own miss), no endpoint untimed in either mode
+   * - Planted cases
+     - scan and four-state five of five, targets eight of eight, bands
+       four of four, IR six of six rejected under their own items
+
+The flat timing sessions of the make run stopped at their link item, which
+counted the slices by name and also found the top's clock delay buffers
+(``u_slice0_clock_delay_0``); counted by reference, the rerun gave the
+figures above.

@@ -267,3 +267,65 @@ the channel rows and the fill select before the new slice existed.
      - 0
      - 0 router markers, deck clean
      - 56,554
+
+The fifth pass took both levels through one ``make signoff`` from an empty
+build folder (record: ``closure.rst``, section 9). The slice's trials ran
+on the main build, the top's trials on copies of its placement.
+
+.. list-table:: Runs of the fifth pass
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - pass5-eco-incremental
+     - scu_slice
+     - ECO, incremental route
+     - +21.9 (final)
+     - 0
+     - met (FF)
+     - 0
+     - 410 router markers (clock nets against rails)
+     - not kept
+   * - pass5-trial-limit
+     - scu
+     - global route
+     - -409.2 (before repair)
+     - -2,095.8
+     - not reached
+     - 838
+     - not routed
+     - 56,297 (placement)
+   * - pass5-trial-clock
+     - scu
+     - clock tree
+     - +4.0
+     - 0
+     - met (FF)
+     - not routed
+     - not routed
+     - 56,728
+   * - pass5
+     - scu_slice
+     - GDS, sign-off
+     - +23.5
+     - 0
+     - -4.7 ps (FF)
+     - 0
+     - 0 router markers, deck clean
+     - 6,416
+   * - pass5
+     - scu
+     - GDS, sign-off
+     - +4.0
+     - 0
+     - +2.2 ps (FF)
+     - 0
+     - 0 router markers, deck clean
+     - 56,744
