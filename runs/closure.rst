@@ -407,7 +407,12 @@ group 1 came out later. Its leaf net takes 95.4 ps against 76.4 ps in the
 incremental trial, and port skew rose to 59.2 ps. A trial that kept the
 clock wires of the first route and routed only the signal nets (rules
 cleared) made the clock later still (flops 379.7 to 501.2 ps, against 368.8
-to 482.2 ps), so the clock tree of that group is the next pass's work.
+to 482.2 ps). The leaf net itself shows the cause: its buffer stands at
+x = 23.6 um beside nine flops at x = 12 to 22 um, and it also drives the
+tree builder's dummy load ``clkload118`` at x = 89.7 um. The 66 um stub to
+that load sets the leaf's delay, and every route of it gives another
+figure. The tree is to be built without dummy loads far from their leaf
+in the next pass.
 
 9.6 Sign-off and own checks of pass5
 ------------------------------------
