@@ -228,15 +228,19 @@ for its 1.0%).
 =================================
 
 The setup and hold constraints of the slice's timing model are scalars
-taken at an ideal input edge, and its inputs carry no transition limit. The
-top drives many slice inputs with slow edges. A placement estimate of the
-top found most of the 876 slice input pins above 200 ps and 179 above
-320 ps. On one such pin (``scan_in[4]`` of slice 2, a 323.5 ps edge) flat
-timing read -17.1 ps where the model gave +47.3 ps (Closure by class,
-section 9.3). Flat timing (``make flat-sta``) reads both levels' netlists
-and extracted wires and sees these edges, while sign-off of the top, which
-times the slices as models, does not. The slow edges at the slice pins are
-an open item.
+taken at an ideal input edge. Each data input of every view carries a
+transition limit of 150 ps, which the top's repair and sign-off's slew check
+hold the top to; the constraints themselves stay at the ideal edge, so the
+limit bounds what the model leaves out rather than removing it. Without the
+limit the top drove most of the 876 slice input pins above 200 ps (placement
+estimate of the fifth pass), and flat timing read -52.0 ps on ``scan_in[7]``
+into slice 3, whose input buffer took 180 ps behind a 41 fF wire, where the
+model passed (Closure by class, section 9). An 80 ps limit with the slow
+view taken at that edge cost ``lane_ready`` 11 ps of setup and crowded the
+repeaters into the mouth of channel 1-2, which then had no rows beside the
+SRAMs. Flat timing (``make flat-sta``) reads both levels' netlists and
+extracted wires and sees the real edges, while sign-off of the top, which
+times the slices as models, does not.
 
 The views are written one corner a session (slow, typical and fast),
 because with several corners loaded every view takes the slow corner's

@@ -17,14 +17,16 @@ set signatures [net_signatures $block]
 set masters    [inst_masters $block]
 global_route -start_incremental
 
-# As in the frozen ECO stage, hold is repaired with a margin of 10 ps,
-# since flat timing reads hold inside the slice a few ps worse.  The
+# As in the frozen ECO stage, hold is repaired with a margin of 20 ps in
+# the slice and 10 ps at the top, since flat timing reads hold inside the
+# slice a few ps worse and the route moves the repaired wires.  The
 # upsizing for slew keeps the parasitics of the SPEF.
+set hold_margin [expr {$level eq "scu_slice" ? 20 : 10}]
 repair_design_all_modes -slew_margin 10 -cap_margin 10
 upsize_slew_drivers $report_dir/kit_repair.slew.rpt
 repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0 -repair_tns 100
 global_connect

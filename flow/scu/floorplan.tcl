@@ -135,10 +135,17 @@ set column_east [expr {[[[lindex $slices 0] getBBox] xMax] + $halo}]
 
 # Both SRAMs stand at mid-height on the east side of the west strip, the map
 # RAM above the descriptor RAM, with their pins (left edge, M4) facing the
-# top logic and the west pins.
+# top logic and the west pins.  A strip of rows 6 um wide stays between them
+# and the slice column.  In the fifth pass they stood against the column, so
+# the rows of channel 1-2, which run beside them, had no supply strap at
+# their west end: fed only from the east band 190 um away, the slices' clock
+# delay buffers there saw 15.5% of static drop.  The strip carries one pair
+# of the west strip's M5 straps, which feeds those rows, and gives the
+# repeaters of the slice inputs beside the SRAMs rows of their own.
+set sram_gap    6.0
 set sram_master [[ord::get_db] findMaster fakeram_256x64]
 set middle      [expr {([$die yMin] + [$die yMax]) / 2}]
-set sram_x      [expr {$column_west - $halo - [$sram_master getWidth]}]
+set sram_x      [expr {$column_west - $halo - [dbu $sram_gap] - [$sram_master getWidth]}]
 foreach {tag y} [list u_map_ram [expr {$middle + $halo}] \
                       u_desc_ram [expr {$middle - $halo - [$sram_master getHeight]}]] {
   set inst [find_macro $block fakeram_256x64 $tag]

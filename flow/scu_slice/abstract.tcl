@@ -54,8 +54,39 @@ read_spef $slice_dir/final.spef
 # Timing model
 # ----------------------------------------------------------------------------
 
-write_timing_model -library_name scu_slice_$corner -cell_name scu_slice \
-  $abstract_dir/scu_slice_$corner.lib
+# The model's constraints are scalars, taken at an ideal input edge.  In the
+# fifth pass the top drove most slice inputs with 200 to 500 ps edges
+# (635 of 876 pins over 200 ps at placement), and flat timing read -52.0 ps
+# on scan_in[7] into slice 3, whose input buffer took 180 ps behind a 41 fF
+# wire, where the model passed.  Every data input of each view therefore
+# carries a transition limit, which the top's repair and sign-off's slew
+# check hold the top to.  The views stay at the ideal edge, so the limit
+# bounds what they leave out; flat timing measures it.  An 80 ps limit with
+# the slow view taken at that edge cost lane_ready 11 ps of setup and
+# crowded 218 repeaters into the mouth of channel 1-2 (pass5 trial).
+set input_transition_ps 150.0
+set lib_file $abstract_dir/scu_slice_$corner.lib
+write_timing_model -library_name scu_slice_$corner -cell_name scu_slice $lib_file
+
+set reader [open $lib_file]
+set lines  [split [read $reader] \n]
+close $reader
+set limited 0
+set output {}
+foreach line $lines next [lrange $lines 1 end] {
+  lappend output $line
+  if {[regexp {^(\s*)direction : input;$} $line -> indent] && ![string match "*clock : true;*" $next]} {
+    lappend output "${indent}max_transition : $input_transition_ps;"
+    incr limited
+  }
+}
+if {$limited == 0} {
+  error "no data input found in $lib_file"
+}
+set writer [open $lib_file w]
+puts -nonewline $writer [join $output \n]
+close $writer
+puts "abstract: $limited data inputs of $lib_file limited to $input_transition_ps ps"
 
 # ----------------------------------------------------------------------------
 # Abstract LEF

@@ -37,13 +37,23 @@ legalize_placement
 
 # Small clusters keep the leaf slew within sign-off's 60 ps at typical.
 # Clusters of 16 within 30 um left ten slice clock pins at 66 ps.
+set cts_options {}
+# In the slice's fifth pass the builder hung a dummy load (clkload118) 66 um
+# away from its leaf, which drove nine write-register flops 12 to 22 um from
+# it: that leaf took 95.4 ps and set port skew at 59.2 ps against 46.9.  The
+# slice's tree is built without dummy loads.  The top's tree balances its
+# leaves against the slices' insertion delay and keeps them.
+if {$level eq "scu_slice"} {
+  lappend cts_options -dont_use_dummy_load
+}
 clock_tree_synthesis \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable \
   -sink_clustering_size 12 \
   -sink_clustering_max_diameter 24 \
-  -repair_clock_nets
+  -repair_clock_nets \
+  {*}$cts_options
 
 set_propagated_clock [all_clocks]
 

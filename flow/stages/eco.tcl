@@ -53,12 +53,16 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # Flat timing reads hold inside the slice a few ps worse than the slice
-# alone, so hold is repaired with a margin of 10 ps on extracted wires.
+# alone, and the whole detailed route below moves the repaired wires again:
+# in the slice's fifth pass an SRAM data input repaired to +10 ps on these
+# wires came out at -4.7 ps.  The slice, which must keep 5 ps at sign-off,
+# is therefore repaired with a margin of 20 ps, the top with 10.
+set hold_margin [expr {$level eq "scu_slice" ? 20 : 10}]
 repair_design_all_modes -slew_margin 10 -cap_margin 10
 upsize_slew_drivers $report_dir/eco.slew.rpt
 repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0 -repair_tns 100
 
