@@ -192,8 +192,8 @@ top    M5     0.12, pairs  5.4         west strip, one pair in the   M2 rails, S
                                        east band
 top    M6     0.288        5.4         west strip and east band      M5 straps
 top    M7     0.544        5.4         whole block                   M6 straps, slice M6 pins
-top    M8     1.6          12.5        whole block                   M7 straps
-top    M9     1.6          12.5        whole block                   M8 straps, bumps
+top    M8     2.0          12.5        whole block                   M7 straps
+top    M9     2.0          12.5        whole block                   M8 straps, bumps
 ====== ====== ============ =========== ============================= =================================
 
 The tile's bumps are modelled as VDD and VSS source points on the M9

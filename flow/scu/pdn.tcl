@@ -40,6 +40,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # 0.4 times (twice the straps, and their vias) by 0.7 points.  Both meshes
 # are therefore twice as dense.  M8 and M9 carry no signal, and M7 gives
 # up a tenth more of its tracks.
+#
+# In the fifth pass the own check then read 2.01% at the lowest VSS pin of
+# slice 3, 40 um south of the nearest VSS bump row.  M8 and M9 are drawn at
+# 2.0 um, their layers' widest, in place of 1.6: on the placement of a
+# trial with the SRAMs off the column that pin fell from 2.00% to 1.08%
+# (VDD slice pins from 1.01% to 0.92%).
 set slices {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "scu_slice"} {
@@ -73,8 +79,8 @@ add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing -pitch 
   -offset [format %.3f $east_start] -number_of_straps 1
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 4.0
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.6 -pitch 12.5 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.6 -pitch 12.5 -offset 4.0
 
 # pdngen's default via arrays break the deck's V6 and V8 spacing, so those
 # connections get their own cut pitch.
