@@ -66,6 +66,14 @@ repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0 -repair_tns 100
 
+# Hold repair puts its buffers on nets that the first pass sized, and the
+# whole detailed route below lays some wires longer than their estimate: in
+# the slice's sixth pass an INVx1 of u_input drove 25 fF to a hold buffer
+# and a repeater 34 um apart, and three pins reached 411 to 422 ps against
+# 320.  A second pass with a wider margin follows the timing repair.
+repair_design_all_modes -slew_margin 30 -cap_margin 20
+upsize_slew_drivers $report_dir/eco.slew.rpt
+
 # Only new and resized cells move in legalisation, so that few routed nets
 # are touched.
 set locked {}
