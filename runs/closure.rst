@@ -474,3 +474,70 @@ The flat timing sessions of the make run stopped at their link item, which
 counted the slices by name and also found the top's clock delay buffers
 (``u_slice0_clock_delay_0``); counted by reference, the rerun gave the
 figures above.
+
+10 Sixth pass
+=============
+
+10.1 Slice clock tree without dummy loads
+-----------------------------------------
+
+The tree is built with ``-dont_use_dummy_load`` in the slice
+(``flow/stages/cts.tcl``); the top keeps them. After the tree the slice's
+flops lie at 370.6 to 442.7 ps at SS (mean 409.8 ps), against 412 ps mean in
+pass5. The first sign-off run of the sixth pass (before the change of
+section 10.2's last paragraph) read port skew 37.8 ps at SS against 46.9 ps
+(59.2 ps in pass5) and clock latency 384.8 ps.
+
+10.2 Slice hold margin
+----------------------
+
+The ECO now repairs hold with 20 ps of margin in the slice and 10 ps at the
+top. The same first run read hold +11.1 ps at FF (-4.7 ps in pass5) and
+setup +21.7 ps at SS (+23.5 ps). The cost was 3,569 hold buffers in its
+netlist against 855 in pass5: cell area 3,045.5 um2 against 2,874.6 um2
+recorded. That run also found three
+slew misses::
+
+   slew/func/SS  3 pins over; worst u_value_b0/wire1514/A 0.4223 ns (at most 0.32),
+                 u_value_a0/hold2614/A 0.4111 ns (at most 0.32)
+
+An INVx1 of ``u_input`` (``_431_``) drove ``sram_write_values[56]``, whose
+loads are a hold buffer beside it and a repeater 34 um away, through 25 fF
+after the whole detailed route. Hold repair had put its buffer on that net
+after the ECO's repair_design had sized it. The ECO therefore runs
+repair_design a second time after the timing repair, with a slew margin of
+30% and a capacitance margin of 20%, and upsizes the drivers of any pin
+still over. The slice's ECO and everything after it were run again with
+that change.
+
+10.3 SRAMs off the slice column
+-------------------------------
+
+The top's two SRAMs stand 6 um further west, so a strip of rows lies
+between them and the slice column (``flow/scu/floorplan.tcl``). One pair
+of the west strip's M5 straps falls in it and feeds the west end of the
+rows of channel 1-2. A trial of the top on the pass5 slice (6 threads,
+placement to global route) placed 2,317 cells in that strip, routed with
+no overflow, and its own IR check on the global-route database (pass5
+power, new instances given their master's mean) read 1.59% (VDD) at a
+repeater in the middle of channel 1-2, where pass5 read 11.83%, and 2.00%
+(VSS) at slice 3's lowest pin.
+
+10.4 M8 and M9 at 2.0 um
+------------------------
+
+slice 3's lowest VSS pin lies 40 um south of the nearest VSS bump row. With
+the top's M8 and M9 straps drawn 2.0 um wide, the widest the layers allow
+(PDN-0107 at 3.0), the own check on the same trial's placement read 1.08%
+there and 1.10% on VSS overall, 1.45% on VDD (slice pins 0.92%). The bump
+sources were written again from the new grid (``make bump-sources``).
+
+10.5 Slice input edges
+----------------------
+
+Each data input of the three slice views carries a 150 ps transition limit;
+the views stay at the ideal edge (``flow/scu_slice/abstract.tcl``). In the
+trial of section 10.3 the top's placement repair buffered 365 nets with
+2,084 buffers, against 234 nets and 1,363 buffers in pass5, put 50 cells in
+the rows of channel 1-2 (43 in pass5), routed with no overflow, and reached
+-1.6 ps of setup at global route after repair (-9.0 ps in pass5).
