@@ -13,6 +13,45 @@ source $script_dir/eco_route.tcl
 set block [open_level $level_dir/route.odb]
 read_level_sdc
 
+# Every INVx1 that drives a net whose pins span more than span_um (x plus
+# y) becomes the INVx2 of its flavour.
+proc upsize_long_net_inverters {block span_um} {
+  set resized 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set drivers {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $iterm
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $drivers] != 1 || [llength $xs] < 2} {
+      continue
+    }
+    set inst   [[lindex $drivers 0] getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^INVx1_(ASAP7_75t_\w+)$} $master -> flavour]} {
+      continue
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set span [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0])
+                    / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    if {$span > $span_um} {
+      replace_cell [$inst getName] INVx2_$flavour
+      incr resized
+    }
+  }
+  puts "repair: $resized INVx1 on nets over $span_um um made INVx2"
+}
+
 # Pins, masters and places of every net, to find the nets an edit touched.
 proc net_signatures {block} {
   set signatures {}
@@ -58,6 +97,18 @@ global_route -start_incremental
 # wires came out at -4.7 ps.  The slice, which must keep 5 ps at sign-off,
 # is therefore repaired with a margin of 20 ps, the top with 10.
 set hold_margin [expr {$level eq "scu_slice" ? 20 : 10}]
+
+# The inverters that give Q behind the scan flops' QN are INVx1, and some
+# drive nets across the slice.  The whole detailed route below lays a few of
+# those wires much longer than their estimate: in the slice's sixth pass an
+# INVx1 of u_input drove 25 fF to a hold buffer and a repeater 34 um apart,
+# and three pins reached 411 to 422 ps against 320.  A second repair_design
+# after the hold repair put repeaters on hold-repaired nets and left hold at
+# -12.2 ps and 18 pins over, so instead every INVx1 whose net spans more
+# than 20 um is made an INVx2 before the repair (629 in that slice).
+if {$level eq "scu_slice"} {
+  upsize_long_net_inverters $block 20.0
+}
 repair_design_all_modes -slew_margin 10 -cap_margin 10
 upsize_slew_drivers $report_dir/eco.slew.rpt
 repair_timing -setup -setup_margin 5 -repair_tns 100
@@ -65,14 +116,6 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0 -repair_tns 100
-
-# Hold repair puts its buffers on nets that the first pass sized, and the
-# whole detailed route below lays some wires longer than their estimate: in
-# the slice's sixth pass an INVx1 of u_input drove 25 fF to a hold buffer
-# and a repeater 34 um apart, and three pins reached 411 to 422 ps against
-# 320.  A second pass with a wider margin follows the timing repair.
-repair_design_all_modes -slew_margin 30 -cap_margin 20
-upsize_slew_drivers $report_dir/eco.slew.rpt
 
 # Only new and resized cells move in legalisation, so that few routed nets
 # are touched.
