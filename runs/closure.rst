@@ -501,14 +501,20 @@ slew misses::
    slew/func/SS  3 pins over; worst u_value_b0/wire1514/A 0.4223 ns (at most 0.32),
                  u_value_a0/hold2614/A 0.4111 ns (at most 0.32)
 
-An INVx1 of ``u_input`` (``_431_``) drove ``sram_write_values[56]``, whose
-loads are a hold buffer beside it and a repeater 34 um away, through 25 fF
-after the whole detailed route. Hold repair had put its buffer on that net
-after the ECO's repair_design had sized it. The ECO therefore runs
-repair_design a second time after the timing repair, with a slew margin of
-30% and a capacitance margin of 20%, and upsizes the drivers of any pin
-still over. The slice's ECO and everything after it were run again with
-that change.
+An INVx1 of ``u_input`` (``_431_``), the inverter that gives Q behind a
+scan flop's QN, drove ``sram_write_values[56]``, whose loads are a hold
+buffer beside it and a repeater 34 um away, through 25 fF after the whole
+detailed route, some three times the wire of a direct route. Hold repair
+had put its buffer on that net after the ECO's repair_design had sized it.
+
+A second repair_design after the timing repair (slew margin 30%,
+capacitance 20%), run from the same routed database, put repeaters on the
+hold-repaired SRAM data nets and came out worse: hold -12.2 ps at FF,
+setup +1.9 ps, and 18 pins over the slew limit, up to 521.6 ps, three of
+them again on ``sram_write_values[61]``. It was taken out. Instead, before
+its repair the ECO makes every INVx1 of the slice whose net spans more than
+20 um an INVx2 (629 of them in that slice), and the slice's ECO and
+everything after it were run again.
 
 10.3 SRAMs off the slice column
 -------------------------------

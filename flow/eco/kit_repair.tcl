@@ -17,16 +17,26 @@ set signatures [net_signatures $block]
 set masters    [inst_masters $block]
 global_route -start_incremental
 
-# As in the frozen ECO stage, hold is repaired with a margin of 20 ps in
-# the slice and 10 ps at the top, since flat timing reads hold inside the
-# slice a few ps worse and the route moves the repaired wires.  The
-# upsizing for slew keeps the parasitics of the SPEF.
-set hold_margin [expr {$level eq "scu_slice" ? 20 : 10}]
+# As in the frozen ECO stage, hold is repaired with a margin of 10 ps, and
+# the slice's SRAM inputs get 10 ps more through the hold uncertainty of
+# their clock pins, since flat timing reads hold inside the slice a few ps
+# worse and the route moves the repaired wires.  The upsizing for slew
+# keeps the parasitics of the SPEF.
+set sram_clock_pins {}
+if {$level eq "scu_slice"} {
+  set sram_clock_pins [get_pins -quiet */u_macro/clk]
+}
 repair_design_all_modes -slew_margin 10 -cap_margin 10
 upsize_slew_drivers $report_dir/kit_repair.slew.rpt
 repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+if {[llength $sram_clock_pins] > 0} {
+  set_clock_uncertainty -hold 20.0 $sram_clock_pins
+}
+repair_timing -hold -hold_margin 10 -allow_setup_violations
+if {[llength $sram_clock_pins] > 0} {
+  set_clock_uncertainty -hold 10.0 $sram_clock_pins
+}
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0 -repair_tns 100
 global_connect

@@ -94,9 +94,20 @@ global_route -start_incremental
 # Flat timing reads hold inside the slice a few ps worse than the slice
 # alone, and the whole detailed route below moves the repaired wires again:
 # in the slice's fifth pass an SRAM data input repaired to +10 ps on these
-# wires came out at -4.7 ps.  The slice, which must keep 5 ps at sign-off,
-# is therefore repaired with a margin of 20 ps, the top with 10.
-set hold_margin [expr {$level eq "scu_slice" ? 20 : 10}]
+# wires came out at -4.7 ps, while every flop kept 7.1 ps or more.  Hold is
+# repaired with a margin of 10 ps, and the slice's SRAM inputs get 10 ps
+# more through the hold uncertainty of their clock pins, which is set back
+# after the repair.  A margin of 20 ps on every endpoint (sixth pass) gave
+# hold +11.1 ps, but 3,569 hold buffers against 855, and the whole route
+# through them left slew misses of up to 422 ps, 491 ps in a second run.
+set hold_margin 10
+set sram_clock_pins {}
+if {$level eq "scu_slice"} {
+  set sram_clock_pins [get_pins -quiet */u_macro/clk]
+  if {[llength $sram_clock_pins] != 6} {
+    error "[llength $sram_clock_pins] SRAM clock pins found in the slice, not 6"
+  }
+}
 
 # The inverters that give Q behind the scan flops' QN are INVx1, and some
 # drive nets across the slice.  The whole detailed route below lays a few of
@@ -113,7 +124,13 @@ repair_design_all_modes -slew_margin 10 -cap_margin 10
 upsize_slew_drivers $report_dir/eco.slew.rpt
 repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
+if {[llength $sram_clock_pins] > 0} {
+  set_clock_uncertainty -hold 20.0 $sram_clock_pins
+}
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+if {[llength $sram_clock_pins] > 0} {
+  set_clock_uncertainty -hold 10.0 $sram_clock_pins
+}
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0 -repair_tns 100
 
