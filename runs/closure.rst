@@ -514,7 +514,56 @@ setup +1.9 ps, and 18 pins over the slew limit, up to 521.6 ps, three of
 them again on ``sram_write_values[61]``. It was taken out. Instead, before
 its repair the ECO makes every INVx1 of the slice whose net spans more than
 20 um an INVx2 (629 of them in that slice), and the slice's ECO and
-everything after it were run again.
+everything after it were run again. With the 20 ps margin that run read
+hold +5.4 ps and setup +13.7 ps at the stage's own report, but 76 pins over
+the slew limit, up to 491.6 ps, now on the shared select nets into
+``u_output``'s eight gather units.
+
+Each of the three runs changed where the whole detailed route laid a few
+long wires, and the misses moved with it; the margin of 20 ps on every
+endpoint had tripled the hold buffers that the route had to pass. The
+margin went back to 10 ps, and only the six SRAM clock pins of the slice
+take 10 ps more of hold uncertainty during the hold repair, set back after
+it, so that the SRAM data inputs, the one class that missed in pass5, are
+repaired with 20 ps (``flow/stages/eco.tcl``). The INVx2 step stays. The
+ECO then changed 2,349 nets (6,866 with the global margin), and the slice's
+sign-off run read:
+
+.. list-table:: Slice ECO, sixth pass, same routed database
+   :header-rows: 1
+
+   * - ECO
+     - Setup SS
+     - Hold FF
+     - Slew misses at SS
+     - Port skew SS
+   * - hold margin 20 ps
+     - +21.7 ps
+     - +11.1 ps
+     - 3, up to 422.3 ps
+     - 37.8 ps
+   * - hold margin 20 ps, second repair_design
+     - +1.9 ps (stage report)
+     - -12.2 ps (stage report)
+     - 18, up to 521.6 ps (stage report)
+     - not run
+   * - hold margin 20 ps, INVx2 step
+     - +13.7 ps (stage report)
+     - +5.4 ps (stage report)
+     - 76, up to 491.6 ps (stage report)
+     - not run
+   * - hold margin 10 ps, 20 ps at the SRAM inputs, INVx2 step
+     - +22.8 ps
+     - +4.3 ps
+     - 2, up to 381.1 ps
+     - 36.5 ps
+
+The two slew misses of the last run are the enables of
+``u_capture/u_hold_register``'s two clock gates, at x = 18 and 28 um, which
+a BUFx2 repeater of the ECO (``wire2040``) at x = 110 um drives through
+37 fF. Hold keeps 4.3 ps at FF, on the input path from ``wr_values[38]``
+to the write register (0.7 ps short of the 5 ps that the slice keeps for
+flat timing); the SRAM data inputs are no longer the worst.
 
 10.3 SRAMs off the slice column
 -------------------------------
