@@ -329,3 +329,77 @@ on the main build, the top's trials on copies of its placement.
      - 0
      - 0 router markers, deck clean
      - 56,744
+
+The sixth pass took both levels through one ``make signoff`` from an empty
+build folder on a fresh clone, resumed three times at the slice's ECO stage
+(record: ``closure.rst``, section 10). The top's trials ran on copies of the
+pass5 build with 6 threads; the slice's ECO variants are runs of the make
+chain on the same routed slice. The WNS and hold of the ECO variants are
+sign-off's where a sign-off run was made, else the stage report's.
+
+.. list-table:: Runs of the sixth pass
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - pass6-trial-sram
+     - scu
+     - global route
+     - -1.6 (after repair)
+     - -1.6
+     - met (FF)
+     - 0
+     - not routed
+     - 56,769 (clock tree)
+   * - pass6-eco-margin20
+     - scu_slice
+     - GDS, sign-off
+     - +21.7
+     - 0
+     - +11.1 ps (FF)
+     - 0
+     - 3 slew misses, routing clean
+     - cells 3,045.5
+   * - pass6-eco-second-repair
+     - scu_slice
+     - GDS, stage report
+     - +1.9
+     - 0
+     - -12.2 ps (FF)
+     - 0
+     - 18 slew misses
+     - not kept
+   * - pass6-eco-invx2
+     - scu_slice
+     - GDS, stage report
+     - +13.7
+     - 0
+     - +5.4 ps (FF)
+     - 0
+     - 76 slew misses
+     - not kept
+   * - pass6
+     - scu_slice
+     - GDS, sign-off
+     - +22.8
+     - 0
+     - +4.3 ps (FF)
+     - 0
+     - 2 slew misses, routing clean
+     - cells 2,867.7
+   * - pass6-kit
+     - scu_slice (ECO'd)
+     - GDS, sign-off
+     - +12.4
+     - 0
+     - +4.6 ps (FF)
+     - 0
+     - clean, SIGNOFF PASS
+     - cells 2,875.9
