@@ -220,9 +220,12 @@ pins. The top's drop is therefore judged by the project's own check,
 slice's power from its sign-off report between the taps, and fails above
 2.0% of 0.7 V or on any missing input. On the placement of pass4 with the
 grid of pass5 it read 2.84% (VDD) and 2.79% (VSS), over the limit (Closure
-by class, section 9.2). For the final build see the sign-off record
-(``make check-ir-top`` on the final top, and the slice's own sign-off run
-for its 1.0%).
+by class, section 9.2). On the final top of the sixth pass it read 1.32%
+(VDD) and 1.07% (VSS), slice pins up to 1.07%, with the M8 and M9 straps at
+2.0 um and the strip of rows between the SRAMs and the slice column
+(Closure by class, section 10); sign-off's own item read 5.09% at a slice's
+centre node and stays open with a 'tool:' reason. The slice's own sign-off
+run reads 0.53% against its 1.0%.
 
 7 What the timing views leave out
 =================================
@@ -240,7 +243,10 @@ view taken at that edge cost ``lane_ready`` 11 ps of setup and crowded the
 repeaters into the mouth of channel 1-2, which then had no rows beside the
 SRAMs. Flat timing (``make flat-sta``) reads both levels' netlists and
 extracted wires and sees the real edges, while sign-off of the top, which
-times the slices as models, does not.
+times the slices as models, does not. With the limit, the sixth pass's top
+drove every slice input within 150 ps (worst 135.7 ps) and flat timing
+passed in both modes at both corners (setup +7.4 ps at SS, hold +7.0 ps at
+FF).
 
 The views are written one corner a session (slow, typical and fast),
 because with several corners loaded every view takes the slow corner's

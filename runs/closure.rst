@@ -595,4 +595,75 @@ the views stay at the ideal edge (``flow/scu_slice/abstract.tcl``). In the
 trial of section 10.3 the top's placement repair buffered 365 nets with
 2,084 buffers, against 234 nets and 1,363 buffers in pass5, put 50 cells in
 the rows of channel 1-2 (43 in pass5), routed with no overflow, and reached
--1.6 ps of setup at global route after repair (-9.0 ps in pass5).
+-1.6 ps of setup at global route after repair (-9.0 ps in pass5). In the
+make run the top's sign-off found no slew miss, with the slice input pins at
+135.7 ps at worst, and flat timing passed in both modes at both corners
+(func setup +7.4 ps at SS, where pass5 read -52.0 ps on ``scan_in[7]``).
+
+10.6 Sign-off and own checks of pass6
+-------------------------------------
+
+Both levels were built by one ``make signoff`` from an empty build folder on
+a fresh clone (commit 620087d). It was stopped three times at the slice's
+ECO stage, after each change of section 10.2, and resumed; the stages
+before that ECO kept their stamps, and no top stage had run. The top's
+power grid change of section 10.4 was committed and pulled before the
+top's first stage. The sign-off runs were repeated with ``--record`` once
+the pending rows were updated, the top's into ``build/signoff/scu_record``
+while the own checks ran.
+
+.. list-table:: Sign-off, pass6
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Open or failed
+   * - scu_slice
+     - SIGNOFF OPEN, 27 checks pass
+     - slew: two clock gate enables at 381.1 and 378.4 ps at SS (FAIL in the make run, before the pending row)
+   * - scu
+     - SIGNOFF FAIL, 27 checks pass (make run); SIGNOFF OPEN, 26 checks pass (``--record``, routing in the pending rows)
+     - routing: two M6 spacing markers; ir ('tool:' row) and levels open
+
+At the top, setup is +7.4 ps at SS and hold +7.0 ps at FF, with no slew
+miss; the slice input pins stay within their new 150 ps limit (worst
+135.7 ps, ``u_slice2/disp_b_slot[5]``). Port skew is 24.9 ps and clock
+latency 593.3 ps (654.6 ps in pass5). Sign-off's drop is 5.09% (VDD) at
+``u_slice2``'s centre node and 3.45% (VSS) at ``u_slice3``'s, where it
+draws each slice's whole power; in pass5 those nodes read 4.0 to 5.7%,
+and the channel rows 15.5%.
+
+The two router markers lie at x = 43.947 to 44.010 um, y = 180.3 and
+188.6 um, between ``net2595`` and ``u_slice1``'s M6 obstruction::
+
+   rules/Metal_Spacing/M6: 2 ... inst:u_slice1 and net2595 at 43.978 180.304 um,
+   net2595 and obstruction: at 43.978 188.624 um
+
+``net2595`` joins the repeaters ``wire2607`` (y = 191.7 um), ``load_slew2606``
+and ``wire2605`` (y = 111.2 um), a north-south run in the new strip west of
+the slice column. The ECO's whole detailed route ended with these two
+markers (``eco route eco_route: 2 violations left``), and the stage passes
+such markers on to sign-off. Routing that net again alone, before the
+final stage, is the next step; it was not run in this pass.
+
+.. list-table:: Own checks, pass6
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan shift, slice and top
+     - pass, 2 chains (8 s) and 12 chains (164 s)
+   * - Four-state check, RTL and netlists
+     - pass
+   * - Block targets
+     - pass: channels hold repeaters only, SLVT 0.98% of the block's cells, aspect 1.327
+   * - Routed-top band check
+     - pass, none of 7,194 M6, V5 and V6 shapes in a band
+   * - Top static drop with taps (``make check-ir-top``)
+     - pass, 1.32% VDD (a decap in channel 1-2, x = 132.6 um) and 1.07% VSS (slice 3's lowest pin); slice pins up to 0.91% and 1.07%
+   * - Flat timing
+     - pass in both modes at both corners: func setup +7.4 ps at SS, func hold +7.0 ps at FF, no endpoint untimed
+   * - Planted cases
+     - scan and four-state five of five, flat eight of eight, targets eight of eight, bands three planted faults and a missing database, IR six of six rejected under their own items
+
+The own checks ran as part of the make run, on the final databases above.

@@ -403,3 +403,12 @@ sign-off's where a sign-off run was made, else the stage report's.
      - 0
      - clean, SIGNOFF PASS
      - cells 2,875.9
+   * - pass6
+     - scu
+     - GDS, sign-off
+     - +7.4
+     - 0
+     - +7.0 ps (FF)
+     - 0
+     - 2 router markers (M6, beside u_slice1), deck clean
+     - cells 4,472.1
