@@ -26,9 +26,10 @@ PHYSICAL_TYPES = ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP")
 PHYSICAL_PREFIXES = ("TAPCELL", "FILLER", "DECAP")
 REPEATER_PREFIXES = ("BUF", "INV", "HB")
 
-# First match wins.
+# First match wins. The chains of slices 2 and 3 leave on the west edge.
 PIN_EDGES = (
     (("fill_*", "desc_*", "clk_core", "rst_core_n"), "west"),
+    ((r"scan_in\[[4-7]\]", r"scan_out\[[4-7]\]"), "west"),
     (("lane_*",), "east"),
     (("reg_*", "clk_reg", "rst_reg_n", "scan_*", "test_mode"), "north"),
 )
@@ -84,8 +85,12 @@ def find_slices(report, block):
 def port_edge(port):
     base = re.sub(r"\[\d+\]$", "", port)
     for patterns, edge in PIN_EDGES:
-        if any(re.fullmatch(pattern.replace("*", ".*"), base) for pattern in patterns):
-            return edge
+        for pattern in patterns:
+            if "\\[" in pattern:
+                if re.fullmatch(pattern, port):
+                    return edge
+            elif re.fullmatch(pattern.replace("*", ".*"), base):
+                return edge
     return None
 
 
@@ -207,7 +212,7 @@ def check_pins(report, block):
     if wrong:
         faults.append(", ".join(wrong[:5]) + (f" and {len(wrong) - 5} more" if len(wrong) > 5 else ""))
     report.item("targets.pins", not faults, "; ".join(faults)
-                or f"{placed} ports: fill, descriptor and clk_core west, lanes east, register and test north")
+                or f"{placed} ports: fill, descriptor, clk_core and the scan ports of slices 2 and 3 west, lanes east, register and other test ports north")
 
 
 def sdc_commands(path):

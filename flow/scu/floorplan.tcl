@@ -236,15 +236,40 @@ place_edge_pins $block [ports_matching $block {fill_valid fill_ready fill_addr* 
   [list [expr {$middle + $gap}] [$core yMax]]
 place_edge_pins $block [ports_matching $block {clk_core rst_core_n}] west M4 \
   [list [expr {$middle - $gap / 2}] [expr {$middle + $gap / 2}]]
-place_edge_pins $block [ports_matching $block {desc_valid desc_ready desc_data*}] west M4 \
-  [list [$core yMin] [expr {$middle - $gap}]]
 
-# North: the register port and test ports over the west strip, where the
-# register logic sits.
+# The chains of slices 2 and 3 enter and leave on the west edge, level with
+# the slice's own scan pins.  From the north edge, scan_in[7] crossed 240 um
+# to slice 3 and missed setup in mode func by 16.2 ps in flat timing, which
+# times the slice's clock tree with its derate where the slice's model does
+# not (seventh pass).
+set west_scan_pins {}
+set west_scan_spans {}
+foreach index {2 3} {
+  set slice [$block findInst u_slice$index]
+  set low  [$die yMax]
+  set high [$die yMin]
+  foreach pin_name {scan_in[0] scan_in[1] scan_out[0] scan_out[1]} {
+    set box  [[$slice findITerm $pin_name] getBBox]
+    set low  [expr {min($low, [$box yMin])}]
+    set high [expr {max($high, [$box yMax])}]
+  }
+  set span [list [expr {$low - $gap / 2}] [expr {$high + $gap / 2}]]
+  set names [list "scan_in\[[expr {2 * $index}]\]" "scan_in\[[expr {2 * $index + 1}]\]" \
+                  "scan_out\[[expr {2 * $index}]\]" "scan_out\[[expr {2 * $index + 1}]\]"]
+  place_edge_pins $block $names west M4 $span
+  lappend west_scan_pins {*}$names
+  lappend west_scan_spans [list [expr {[lindex $span 0] - $gap}] [expr {[lindex $span 1] + $gap}]]
+}
+place_edge_pins $block [ports_matching $block {desc_valid desc_ready desc_data*}] west M4 \
+  [list [$core yMin] [expr {$middle - $gap}]] $west_scan_spans
+
+# North: the register port and the other test ports over the west strip,
+# where the register logic sits.
 set north_pins [ports_matching $block {
   reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*
   clk_reg rst_reg_n test_mode scan_en scan_in* scan_out*
 }]
+set north_pins [lmap name $north_pins {if {$name in $west_scan_pins} continue else {set name}}]
 place_edge_pins $block $north_pins north M5 [list [$core xMin] $column_west]
 
 # East: each lane port level with the slice pin that drives it, so every

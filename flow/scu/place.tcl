@@ -203,18 +203,52 @@ check_supplies $block
 
 # The slice abstract covers M6 whole but for the bands, and the kit spaces
 # wide obstructions at 72 nm.  In the sixth pass the router put M5 to M6
-# vias on the M5 track 90 nm west of u_slice1, 63 nm from its obstruction,
-# and kept them through every iteration and a second route of that net
-# alone.  The M5 and M7 tracks within 100 nm of each slice's west and east
-# edges are therefore blocked for routing.
+# vias on the M5 track 90 nm west of u_slice1, 63 nm from its obstruction.
+# Blocking the M5 and M7 tracks beside the edges instead (seventh pass)
+# took four tracks from the north-south nets along the column, and one
+# jogged onto an M7 track over u_slice1 and down into a band (an M6 short).
+# Only M6 is therefore blocked, 100 nm wide beside each slice's west and
+# east edges, but for the tracks of the slice's own M6 pins on its west
+# edge: the M5 and M7 tracks there still carry wires, and their vias land on
+# M6 further out.
 set edge_strip [dbu 0.1]
+set pin_clear  [dbu 0.05]
+set m6 [[$block getTech] findLayer M6]
 foreach index {0 1 2 3} {
-  set box [[$block findInst u_slice$index] getBBox]
-  foreach layer_name {M5 M7} {
-    set layer [[$block getTech] findLayer $layer_name]
-    odb::dbObstruction_create $block $layer [expr {[$box xMin] - $edge_strip}] [$box yMin] [$box xMin] [$box yMax]
-    odb::dbObstruction_create $block $layer [$box xMax] [$box yMin] [expr {[$box xMax] + $edge_strip}] [$box yMax]
+  set slice [$block findInst u_slice$index]
+  set box   [$slice getBBox]
+  if {[$slice getOrient] ne "R0"} {
+    error "u_slice$index is not in R0, so its pin shapes are not offset by its origin alone"
   }
+  lassign [$slice getLocation] origin_x origin_y
+  set openings {}
+  foreach iterm [$slice getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] eq $m6 && $origin_x + [$shape xMin] == [$box xMin]} {
+          lappend openings [list [expr {$origin_y + [$shape yMin] - $pin_clear}] \
+                                 [expr {$origin_y + [$shape yMax] + $pin_clear}]]
+        }
+      }
+    }
+  }
+  if {[llength $openings] == 0} {
+    error "no M6 pin found on the west edge of u_slice$index"
+  }
+  set low [$box yMin]
+  foreach opening [lsort -integer -index 0 $openings] {
+    lassign $opening opening_low opening_high
+    if {$opening_low > $low} {
+      odb::dbObstruction_create $block $m6 [expr {[$box xMin] - $edge_strip}] $low [$box xMin] $opening_low
+    }
+    set low [expr {max($low, $opening_high)}]
+  }
+  odb::dbObstruction_create $block $m6 [expr {[$box xMin] - $edge_strip}] $low [$box xMin] [$box yMax]
+  odb::dbObstruction_create $block $m6 [$box xMax] [$box yMin] [expr {[$box xMax] + $edge_strip}] [$box yMax]
+  puts "placement: M6 edge strips beside u_slice$index, [llength $openings] openings for its M6 pins"
 }
 
 # ----------------------------------------------------------------------------
