@@ -38,17 +38,22 @@ track pitches long and one wire wide. The west and north groups are spread
 evenly over their span. Each lane pin stands level with the slice pin that
 drives it, so lane ``i`` leaves within the height of slice ``i / 8``, lane 0
 northmost, and ``lane_ready[s]`` sits near the middle of slice ``s``. The
-south edge carries no signal pin. The groups are listed below with the
-smallest step between neighbouring pins in the top of pass4.
+south edge carries no signal pin. The scan ports of the chains in slices 2
+and 3 stand on the west edge level with those slices' own scan pins, and
+the descriptor pins leave a gap around them. The groups are listed below
+with the smallest step between neighbouring pins in the top of pass8.
 
 ====== ===== ============================================ ================= =========
 Edge   Layer Ports                                        Span (um)         Step (um)
 ====== ===== ============================================ ================= =========
 west   M4    ``fill_*``                                   y 159.3 to 313.2  0.528
 west   M4    ``clk_core``, ``rst_core_n``                 y 156.5, 157.5    1.0
-west   M4    ``desc_*``                                   y 1.7 to 153.9    2.304
-north  M5    ``reg_*``, ``clk_reg``, ``rst_reg_n``,       x 0.7 to 42.8     0.336
-             ``scan_*``, ``test_mode``
+west   M4    ``scan_in[5:4]``, ``scan_out[5:4]``          y 152.7 to 154.5  0.624
+west   M4    ``desc_*``                                   y 1.6 to 149.2    2.160
+west   M4    ``scan_in[7:6]``, ``scan_out[7:6]``          y 74.9 to 76.8    0.624
+north  M5    ``reg_*``, ``clk_reg``, ``rst_reg_n``,       x 0.7 to 42.8     0.384
+             ``test_mode``, ``scan_en``, the other
+             ``scan_in`` and ``scan_out``
 east   M4    ``lane_*``                                   within each slice 0.096
 ====== ===== ============================================ ================= =========
 
@@ -102,11 +107,13 @@ Port               Pin         Function
 ``rst_reg_n``      north, M5   asynchronous, active low, ``clk_reg`` domain
 ``scan_en``        north, M5   scan shift, and test enable of every clock gate
 ``test_mode``      north, M5   bypasses the reset synchronizers
-``scan_in[7:0]``   north, M5   chains 0 to 7, chains ``2s`` and ``2s + 1`` in
+``scan_in[3:0]``   north, M5   chains 0 to 3, chains ``2s`` and ``2s + 1`` in
                                slice ``s``
+``scan_in[7:4]``   west, M4    chains 4 to 7, level with slices 2 and 3
 ``scan_in[10:8]``  north, M5   chains 8 to 10, top ``clk_core`` flip-flops
 ``scan_in[11]``    north, M5   chain 11, top ``clk_reg`` flip-flops
-``scan_out[11:0]`` north, M5   chain outputs, each chain inverts at every stage
+``scan_out[11:0]`` north, M5   chain outputs, each chain inverts at every stage;
+                               ``scan_out[7:4]`` west, M4, beside their inputs
 ================== =========== ==================================================
 
 The constraints bound each raw reset to one period of its clock, clock

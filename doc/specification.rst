@@ -343,12 +343,21 @@ The table below counts the pins of each edge.
 Edge     Pins    Ports
 ======== ======= ===================================================================
 east     1,476   ``lane_*``, each within the height of the slice that drives it
-west     338     ``fill_*``, ``desc_*``, ``clk_core`` and ``rst_core_n`` at mid-height
-north    111     ``reg_*``, ``clk_reg``, ``rst_reg_n``, ``scan_*``, ``test_mode``
+west     346     ``fill_*``, ``desc_*``, ``clk_core`` and ``rst_core_n`` at mid-height,
+                 the scan ports of slices 2 and 3 level with those slices
+north    103     ``reg_*``, ``clk_reg``, ``rst_reg_n``, ``test_mode``, ``scan_en``,
+                 the other scan ports
 ======== ======= ===================================================================
 
 The east edge carries about four M4 tracks for each pin (314 um at a 48 nm
 pitch for 1,476 pins).
+
+The scan ports of the chains in slices 2 and 3 stand on the west edge, level
+with the slices' own scan pins. From the north edge the path to slice 3
+crosses 240 um of the block. The top's sign-off, which reads the slice's
+timing view, passed it in mode func with 19.5 ps to spare, and flat timing,
+which times it through the slice's own repeaters and clock tree, missed
+setup on it by 16.2 ps (Closure by class, section 11.4).
 
 8.2 Slice
 ---------

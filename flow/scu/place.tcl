@@ -210,9 +210,11 @@ check_supplies $block
 # Only M6 is therefore blocked, 100 nm wide beside each slice's west and
 # east edges, but for the tracks of the slice's own M6 pins on its west
 # edge: the M5 and M7 tracks there still carry wires, and their vias land on
-# M6 further out.
+# M6 further out.  The strip is a wide obstruction too, so each pin's
+# opening clears it by 100 nm: with 50 nm, 226 pin wires stood too close to
+# the strip through 20 iterations of the detailed route (pass8 trial).
 set edge_strip [dbu 0.1]
-set pin_clear  [dbu 0.05]
+set pin_clear  [dbu 0.1]
 set m6 [[$block getTech] findLayer M6]
 foreach index {0 1 2 3} {
   set slice [$block findInst u_slice$index]
