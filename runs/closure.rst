@@ -871,3 +871,140 @@ The first run of the top's drop check on the ECO refused the ECO'd
 slice's sign-off report by its name; the check now takes the slice run's
 name from make (``IR_TOP_SLICE_NAME``), and the row above is from its run
 after that change.
+
+12 Eighth pass
+==============
+
+12.1 M6 strips beside the slices
+--------------------------------
+
+Pass7's M5 and M7 blockages within 100 nm of each slice's west and east
+edges (section 11.2) took four tracks a side from the north-south nets of
+the strip west of the column, and one of them jogged onto an M7 track over
+``u_slice1`` and down into a band (the M6 short of section 11.4). The
+placement stage now blocks M6 instead, 100 nm wide beside each slice's west
+and east edges, and leaves the M5 and M7 tracks there free for straight
+wires. On the west edges the strip is open at each of the slice's 84 M6
+pins, so that the pins can be reached.
+
+The first run gave each opening 50 nm of clearance above and below its
+pin. The strip is itself a wide obstruction, so the kit asks 72 nm, and the
+detailed route ended its twentieth iteration with 226 M6 spacing markers,
+all of them pin wires beside the strip::
+
+   violation type: Metal Spacing
+     srcs: obstruction:  net:disp_ready\[2\]
+     bbox = (43.9100, 138.3360) - (44.0100, 138.3860) on Layer M6
+
+That run was stopped, and the second gives each opening 100 nm. Its
+routes ended as below; the pass7 short and its band shapes are gone.
+
+.. list-table:: Router markers of the top, pass8
+   :header-rows: 1
+
+   * - Route
+     - Markers at the end
+   * - Detailed route (first run, 50 nm openings)
+     - 226 after 20 iterations, stopped
+   * - Detailed route
+     - 5: M6 spacing and one M6 short, on ``disp_acc_base[34]`` and ``net2576``
+   * - ECO, whole route from its guides
+     - 2: M6 spacing, ``net2576``
+   * - Touch-up, route of the marked nets
+     - 2: M6 spacing, ``net2576``
+
+Each of the markers left is a via on the M5 track 90 nm west of a slice,
+whose M6 enclosure ends at x = 43.947 um, 63 nm from the slice's M6
+obstruction at 44.010 um, where the kit asks 72 nm. The same shape made
+pass6's two markers. ``net2576`` is a repeater net of ``u_slice1``'s
+``wr_values[92]`` that runs north-south along the slice's west edge beside
+its M6 pins, where the strip is open. The router lands the
+via there, and its own check then reports it; neither blocked M5 and M7
+tracks (pass7) nor blocked M6 outside the pins (pass8) kept every such via
+away. A trial that routed the two nets again on a copy of the routed top,
+with M5 and M7 blocked for that route within 100 nm of the edge over the
+markers' heights, was stopped after one iteration (627 markers in the
+whole block, 17 minutes at 4 threads) while the ECO ran beside it.
+
+12.2 Scan ports of slices 2 and 3
+---------------------------------
+
+Flat timing of pass7 missed setup in mode func on ``scan_in[7]`` and
+``scan_in[6]``, which entered on the north edge and crossed 240 um of the
+block to slice 3 (section 11.4). The top's sign-off read the same path with
++19.5 ps through the slice's timing view. Timed flat, the path arrives at
+the slice's pin at 1,230.0 ps and at the flop's scan input at 1,418.1 ps,
+and the flop's clock, through the slice's own tree with the early derate,
+arrives at 1,459.3 ps. The slow view's setup constraint of
+``scan_in[1]`` is -135.4 ps (fall), a scalar check, to which the SDC's
+cell-delay derates do not apply.
+
+The scan ports of the chains in slices 2 and 3 (``scan_in[7:4]``,
+``scan_out[7:4]``) now stand on the west edge of the top, level with the
+slices' own scan pins, so the path crosses only the west strip
+(``flow/scu/floorplan.tcl``). The descriptor pins leave a gap around them,
+and ``make check-targets`` expects them on the west edge.
+
+12.3 Sign-off and own checks of pass8
+-------------------------------------
+
+The top was built again from its floorplan by make in the build folder of
+pass6's fresh clone at commit 304fc92, and the slice from its touch-up
+stage, whose rerun wrote the slice's database byte for byte again, so the
+slice's final stage, views and sign-off of pass7 stand. The first run of
+the top (commit 93e256e) was stopped in its detailed route (section
+12.1). The top's sign-off was made with ``--record`` at commit 6553df1,
+and the own checks were started with the commands of ``make
+own-checks``' recipe.
+
+.. list-table:: Sign-off of the top, pass8
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Open or failed
+   * - scu
+     - SIGNOFF OPEN, 27 checks pass
+     - routing: two M6 spacing markers of ``net2576``; ir ('tool:' row)
+
+Setup is +10.2 ps at SS and hold +4.0 ps at FF (+11.7 ps and +8.0 ps in
+pass7), port skew 28.7 ps at SS against 46.9 ps, clock pin slew 26.3 ps at
+TT, and latency 592.3 ps. DRC, LVS and levels pass. Sign-off's drop reads
+5.09% (VDD) and 3.45% (VSS) at the slices' centre nodes, as in pass6 and
+pass7.
+
+.. list-table:: Own checks, pass8
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan shift, slice and top
+     - pass, 2 chains (21 s) and 12 chains (233 s)
+   * - Four-state check, RTL and netlists
+     - pass
+   * - Block targets
+     - pass: channels hold repeaters only, SLVT 1.00% of the block's cells, aspect 1.327, the scan ports of slices 2 and 3 on the west edge
+   * - Routed-top band check
+     - pass: none of 6,696 M6, V5 and V6 shapes in a band
+   * - Top static drop with taps (``make check-ir-top``)
+     - pass, 1.25% VDD (a decap beside ``u_slice1``) and 1.07% VSS (slice 3's lowest pin)
+   * - Flat timing
+     - pass: func setup +10.2 ps at SS, hold +14.2 ps at SS and +4.0 ps at FF; shift setup +5,455.3 ps, hold +19.9 ps (SS) and +8.6 ps (FF)
+   * - Planted cases
+     - scan and four-state five of five, flat eight of eight, targets eight of eight, bands three planted faults and a missing database, IR six of six rejected under their own items
+
+Flat timing now passes in every mode and corner. The worst setup path in
+mode func is inside ``u_dispatch`` (+10.2 ps), as in the top's own
+sign-off. The placement and congestion pictures in ``runs/img`` were not
+written again by this build and are pass7's; the routed pictures are
+pass8's.
+
+12.4 What was not run in pass8
+------------------------------
+
+The library update ECO was not run again. ``build/scu_eco`` holds pass7's
+ECO'd top, made from pass7's frozen top, whose scan ports of slices 2 and
+3 stood on the north edge and whose edges carried M5 and M7 strips; its
+figures (section 11.5) belong to that top and not to pass8's. The slice's
+ECO is unchanged, since the frozen slice is. ``make signoff`` was not run
+as one command from an empty folder.

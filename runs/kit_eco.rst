@@ -10,7 +10,9 @@ ran the ECO of both levels, with 8 threads, on the frozen databases that
 the same build folder held (the pass6 fresh clone, brought to commit
 572c362 and built again from the slice's touch-up stage on; section 11 of
 the closure record). The sixth pass had run it on its slice alone, and on
-its top as a trial (closure record, section 11.3).
+its top as a trial (closure record, section 11.3). The eighth pass built
+the frozen top again (closure record, section 12) and did not run the ECO
+on it, so the top's figures below belong to the seventh pass's frozen top.
 
 1 Kit update
 ============

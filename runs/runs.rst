@@ -488,3 +488,39 @@ on copies of the pass6 databases with 4 or 6 threads.
      - 0
      - 1 router marker (the frozen top's short), deck clean
      - cells 4,509.2
+
+The eighth pass (closure record, section 12) built the top again from its
+floorplan in the same build folder, with 8 threads; the slice's touch-up
+ran again and wrote the same database, so the slice rows of pass7 stand.
+The first run of the top was stopped in its detailed route.
+
+.. list-table:: Runs of the eighth pass
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - pass8-openings-50nm
+     - scu
+     - detailed route, iteration 20, stopped
+     - +11.3 (global route)
+     - 0
+     - met (global route)
+     - 0
+     - 226 router markers (pin wires beside the M6 strip)
+     - not kept
+   * - pass8
+     - scu
+     - GDS, sign-off
+     - +10.2
+     - 0
+     - +4.0 ps (FF)
+     - 0
+     - 2 router markers (M6 spacing of ``net2576`` beside u_slice1), deck clean
+     - cells 4,472.6

@@ -5,19 +5,19 @@ scu,bench_mapburst_chunk_pairs_per_kcycle,3371
 scu,bench_rotate_chunk_pairs_per_kcycle,3879
 scu,bench_window_end_ns,4439
 scu,bench_window_start_ns,2448
-scu,cell_area_um2,4490.87
+scu,cell_area_um2,4472.58
 scu,core_area_um2,73710
 scu,die_area_um2,74303.6
 scu,excepted_endpoints,2106
 scu,exceptions,18
-scu,hold_slack_ns,0.008034
+scu,hold_slack_ns,0.003964
 scu,max_delays_ns,15.9375
 scu,period_ns,0.9375
-scu,power_mw,191.677
-scu,setup_slack_ns,0.01166
+scu,power_mw,191.671
+scu,setup_slack_ns,0.010158
 scu,synth_cells,20205
 scu,timed_endpoints,28312
-scu,wire_length_um,230423
+scu,wire_length_um,228559
 scu_eco,bench_chunk_pairs_per_kcycle,3868
 scu_eco,bench_cycles,5168
 scu_eco,bench_mapburst_chunk_pairs_per_kcycle,3371
