@@ -924,7 +924,12 @@ tracks (pass7) nor blocked M6 outside the pins (pass8) kept every such via
 away. A trial that routed the two nets again on a copy of the routed top,
 with M5 and M7 blocked for that route within 100 nm of the edge over the
 markers' heights, was stopped after one iteration (627 markers in the
-whole block, 17 minutes at 4 threads) while the ECO ran beside it.
+whole block, 17 minutes at 4 threads) while the ECO ran beside it. It
+had destroyed the nets' wires without an incremental global route, so they
+had no guides. In the final top, the M5 and M7 tracks within 100 nm of
+``u_slice1``'s west edge over its pins (y 215 to 232 um) carry wires of
+nine nets besides ``net2576``, the slice's clock net among them, so a
+blockage of those tracks would move them all.
 
 12.2 Scan ports of slices 2 and 3
 ---------------------------------
