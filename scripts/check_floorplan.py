@@ -12,6 +12,8 @@ import sys
 
 import odb
 
+from check_common import Report, load_block, microns
+
 TARGET_UTILIZATION = 48.0
 UTILIZATION_TOLERANCE = 1.0
 MACRO_ROW_EAST_LIMIT = 0.60
@@ -33,29 +35,6 @@ MACRO_ROW = [
 ]
 
 EAST_PREFIXES = ("lane_",)
-
-
-class Report:
-    def __init__(self):
-        self.items = 0
-        self.failures = 0
-
-    def item(self, name, passed, detail):
-        print(f"{'PASS' if passed else 'FAIL'}  {name:<22} {detail}")
-        self.items += 1
-        if not passed:
-            self.failures += 1
-
-
-def load_block(path):
-    db = odb.dbDatabase.create()
-    if odb.read_db(db, path) is None or db.getChip() is None:
-        raise SystemExit(f"cannot read {path}")
-    return db, db.getChip().getBlock()
-
-
-def microns(block, value):
-    return value / block.getDbUnitsPerMicron()
 
 
 def overlaps(a, b):
@@ -392,9 +371,9 @@ def main():
     parser.add_argument("--limits", default="signoff/scu_slice.limits.toml")
     args = parser.parse_args()
 
-    report = Report()
-    _, floorplan = load_block(args.floorplan)
-    _, placed_block = load_block(args.placed)
+    report = Report(22)
+    _, floorplan = load_block(args.floorplan, "check_floorplan")
+    _, placed_block = load_block(args.placed, "check_floorplan")
 
     check_utilization(report, floorplan)
     placed = check_macros(report, placed_block)

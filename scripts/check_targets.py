@@ -14,6 +14,8 @@ import sys
 
 import odb
 
+from check_common import Report, load_block, microns
+
 # Oregano-SCU design specification, sections 8.1 and 10
 SLVT_LIMIT_PCT = 25.0
 SLVT_TAG = "_SL"
@@ -33,31 +35,6 @@ PIN_EDGES = (
     (("lane_*",), "east"),
     (("reg_*", "clk_reg", "rst_reg_n", "scan_*", "test_mode"), "north"),
 )
-
-
-class Report:
-    def __init__(self):
-        self.items = 0
-        self.failures = 0
-
-    def item(self, name, passed, detail):
-        print(f"{'PASS' if passed else 'FAIL'}  {name:<24} {detail}")
-        self.items += 1
-        if not passed:
-            self.failures += 1
-
-
-def load_block(path):
-    if not os.path.isfile(path):
-        raise SystemExit(f"check_targets: {path} does not exist")
-    db = odb.dbDatabase.create()
-    if odb.read_db(db, path) is None or db.getChip() is None:
-        raise SystemExit(f"check_targets: cannot read {path}")
-    return db, db.getChip().getBlock()
-
-
-def microns(block, value):
-    return value / block.getDbUnitsPerMicron()
 
 
 def is_standard_cell(master):
@@ -257,9 +234,9 @@ def main():
     parser.add_argument("--constraints", default="constraints")
     args = parser.parse_args()
 
-    report = Report()
-    _, slice_block = load_block(args.slice)
-    _, top_block = load_block(args.top)
+    report = Report(24)
+    _, slice_block = load_block(args.slice, "check_targets")
+    _, top_block = load_block(args.top, "check_targets")
 
     check_slvt(report, slice_block, top_block)
     check_aspect(report, top_block)

@@ -6,10 +6,11 @@
 #   openroad -no_init -exit -python scripts/check_top_bands.py --top build/scu/final.odb
 
 import argparse
-import os
 import sys
 
 import odb
+
+from check_common import Report, load_block, microns
 
 SLICE_MASTER = "scu_slice"
 SLICE_COUNT = 4
@@ -17,31 +18,6 @@ BAND_LAYER = "M6"
 BAND_COUNT = 4
 BAND_CUTS = ("V5", "V6")
 RECT_OPCODE = 14
-
-
-class Report:
-    def __init__(self):
-        self.items = 0
-        self.failures = 0
-
-    def item(self, name, passed, detail):
-        print(f"{'PASS' if passed else 'FAIL'}  {name:<20} {detail}")
-        self.items += 1
-        if not passed:
-            self.failures += 1
-
-
-def load_block(path):
-    if not os.path.isfile(path):
-        raise SystemExit(f"check_top_bands: {path} does not exist")
-    db = odb.dbDatabase.create()
-    if odb.read_db(db, path) is None or db.getChip() is None or db.getChip().getBlock() is None:
-        raise SystemExit(f"check_top_bands: cannot read {path}")
-    return db.getChip().getBlock()
-
-
-def microns(block, value):
-    return value / block.getDbUnitsPerMicron()
 
 
 def overlaps(a, b):
@@ -201,8 +177,8 @@ def main():
     parser.add_argument("--top", required=True)
     args = parser.parse_args()
 
-    report = Report()
-    block = load_block(args.top)
+    report = Report(20)
+    _, block = load_block(args.top, "check_top_bands")
     slices = find_slices(report, block)
     bands = find_bands(report, block, slices)
     check_metal(report, block, bands)
