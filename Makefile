@@ -156,13 +156,15 @@ signoff-top-eco: signoff-top signoff-slice-eco eco-kit-top
 
 # The own checks read the final databases, so they follow both runs.  Each
 # list goes on past a failed check (make -k), and the target fails if any
-# check failed.
+# check failed.  The checks share their simulation and case folders and
+# name no prerequisites, so each list runs one check at a time (-j1) also
+# under a parallel make.
 own-checks: signoff-top
 	@status=0; \
-	$(MAKE) -k --no-print-directory scan-shift-slice scan-shift-top xcheck-rtl xcheck-netlist sim-cases || status=1; \
-	$(MAKE) -k --no-print-directory flat-sta flat-sta-cases check-targets check-targets-cases || status=1; \
-	$(MAKE) -k --no-print-directory check-top-bands check-top-bands-cases || status=1; \
-	$(MAKE) -k --no-print-directory check-ir-top check-ir-top-cases || status=1; \
+	$(MAKE) -j1 -k --no-print-directory scan-shift-slice scan-shift-top xcheck-rtl xcheck-netlist sim-cases || status=1; \
+	$(MAKE) -j1 -k --no-print-directory flat-sta flat-sta-cases check-targets check-targets-cases || status=1; \
+	$(MAKE) -j1 -k --no-print-directory check-top-bands check-top-bands-cases || status=1; \
+	$(MAKE) -j1 -k --no-print-directory check-ir-top check-ir-top-cases || status=1; \
 	exit $$status
 
 # The same scripts on the ECO databases, with their own output folders.  The
@@ -179,7 +181,7 @@ eco_check_vars = CHECKS_DIR=build/checks_eco SIM_DIR=build/sim_eco \
 
 own-checks-eco: signoff-top-eco own-checks
 	@status=0; \
-	$(MAKE) -k --no-print-directory $(eco_check_vars) scan-shift-slice scan-shift-top xcheck-netlist || status=1; \
-	$(MAKE) -k --no-print-directory $(eco_check_vars) flat-sta check-targets check-top-bands check-ir-top || status=1; \
-	$(MAKE) -k --no-print-directory eco-kit-count || status=1; \
+	$(MAKE) -j1 -k --no-print-directory $(eco_check_vars) scan-shift-slice scan-shift-top xcheck-netlist || status=1; \
+	$(MAKE) -j1 -k --no-print-directory $(eco_check_vars) flat-sta check-targets check-top-bands check-ir-top || status=1; \
+	$(MAKE) -j1 -k --no-print-directory eco-kit-count || status=1; \
 	exit $$status

@@ -11,8 +11,8 @@ KIT_TOP_DIR     ?= build/scu_eco
 KIT_SETRC        = $(KIT_DIR)/setRC.tcl
 KIT_RULES        = $(KIT_DIR)/rcx_patterns.rules
 
-# The frozen databases are read and never made here, so they are hashed
-# into the stamps but are no prerequisites.
+# The frozen databases are prerequisites of the first ECO stage, so that a
+# parallel make signoff starts the ECO only once they are built.
 KIT_SLICE_START ?= $(SLICE_DIR)/final.odb
 KIT_TOP_START   ?= $(TOP_DIR)/final.odb
 
@@ -45,7 +45,7 @@ $(KIT_SETRC) $(KIT_RULES) &: scripts/kit_update.py $(KIT_PLATFORM)/setRC.tcl $(K
 # only after its last route.
 # kit_eco_stages(directory, level, SDC, start database, extra inputs, extra environment)
 define kit_eco_stages
-$(1)/kit_replace.sha256: $(KIT_SETRC) $(KIT_RULES) $(5) FORCE
+$(1)/kit_replace.sha256: $(4) $(KIT_SETRC) $(KIT_RULES) $(5) FORCE
 	$$(call kit_eco_stamp,$(4) $(3) $(KIT_SETRC) $(KIT_RULES) $(5) flow/eco/kit_before.tcl flow/eco/kit_replace.tcl $$(kit_eco_helpers))
 $(1)/kit_replace.odb $(1)/kit_replace.spef &: $(1)/kit_replace.sha256
 	LEVEL=$(2) LEVEL_DIR=$(1) LEVEL_SDC=$(3) KIT_START=$(4) $(6) $$(kit_eco_env) \
