@@ -213,9 +213,16 @@ check_supplies $block
 # M6 further out.  The strip is a wide obstruction too, so each pin's
 # opening clears it by 100 nm: with 50 nm, 226 pin wires stood too close to
 # the strip through 20 iterations of the detailed route (pass8 trial).
+# Within the openings the router still dropped from the M5 and M7 tracks
+# next to the edge to M6, 63 nm from the slice's obstruction (pass8, two
+# markers), so M5 and M7 are blocked beside the edge over each opening
+# alone.  Rerouting the 167 nets on those tracks with these blocks left no
+# marker (pass8 database, ninth pass trial).
 set edge_strip [dbu 0.1]
 set pin_clear  [dbu 0.1]
+set m5 [[$block getTech] findLayer M5]
 set m6 [[$block getTech] findLayer M6]
+set m7 [[$block getTech] findLayer M7]
 foreach index {0 1 2 3} {
   set slice [$block findInst u_slice$index]
   set box   [$slice getBBox]
@@ -243,6 +250,9 @@ foreach index {0 1 2 3} {
   set low [$box yMin]
   foreach opening [lsort -integer -index 0 $openings] {
     lassign $opening opening_low opening_high
+    foreach layer [list $m5 $m7] {
+      odb::dbObstruction_create $block $layer [expr {[$box xMin] - $edge_strip}] $opening_low [$box xMin] $opening_high
+    }
     if {$opening_low > $low} {
       odb::dbObstruction_create $block $m6 [expr {[$box xMin] - $edge_strip}] $low [$box xMin] $opening_low
     }
@@ -250,7 +260,7 @@ foreach index {0 1 2 3} {
   }
   odb::dbObstruction_create $block $m6 [expr {[$box xMin] - $edge_strip}] $low [$box xMin] [$box yMax]
   odb::dbObstruction_create $block $m6 [$box xMax] [$box yMin] [expr {[$box xMax] + $edge_strip}] [$box yMax]
-  puts "placement: M6 edge strips beside u_slice$index, [llength $openings] openings for its M6 pins"
+  puts "placement: M6 edge strips beside u_slice$index, [llength $openings] openings for its M6 pins, M5 and M7 blocked beside each"
 }
 
 # ----------------------------------------------------------------------------
