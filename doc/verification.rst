@@ -305,6 +305,12 @@ of run ``edges`` were added for the lane selectors, whose mutants act at one
 lane and one position. None of these draws left such a survivor that can be
 reached.
 
+The slice's own configuration, ``signoff/scu_slice.toml``, draws its
+mutants from the slice's modules and judges them with the same bench. Its
+default draw catches 29 of 30 and 18 of 20 in control logic. Its survivors
+are the lane 7 index bit of ``scu_slice_select.sv:77`` (below, draw 2) and
+the two reset mutants of ``scu_slice_input.sv:143`` (draw "slice").
+
 The survivors and their outcomes are listed below.
 
 .. list-table:: Mutant survivors
@@ -332,6 +338,12 @@ The survivors and their outcomes are listed below.
    * - ``scu_slice_select.sv:77``, lane 7 B value index bit 1 stuck at 1 (slice 1)
      - 2
      - not reachable: lane 7 is valid only with eight matches, and then every B bit is a match, so its value index is always 7
+   * - ``scu_slice_input.sv:143``, ``disp_ready`` not cleared by reset
+     - slice
+     - not reachable: the input queue is empty from the first reset edge, so the mutant raises ``disp_ready`` during the reset and in the first cycle after it, one cycle before the design. The dispatcher's ``disp_valid`` is 0 through the reset and rises only for a pair of a descriptor accepted after it, many cycles later
+   * - ``scu_slice_input.sv:143``, ``read_done`` not cleared by reset
+     - slice
+     - not reachable: the queue's head is cleared at the first reset edge, so no read issues from the second edge on, and ``read_done`` is 0 from the third. A reset lasts at least four ``clk_reg`` cycles, and the slice's reset register ends it one ``clk_core`` cycle after the dispatcher's
    * - ``scu_pkg.sv:48``, carry of the ``LANE_PAIRS`` counter at bit 26
      - 2
      - not reachable in a short run: it needs ``LANE_PAIRS`` above 2^26, over two million cycles at 32 lanes a cycle
