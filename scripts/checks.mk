@@ -56,7 +56,7 @@ flat-sta:
 FLAT_STA_FAULTS       = python3 tests/cases/flat_sta_faults.py
 flat_sta_cases        = missing_spef=slow.inputs slice_not_linked=slow.link \
                         unannotated_net=slow.annotation short_period=fast.setup \
-                        hold_uncertainty=slow.hold reference_over_slices=slow.hold \
+                        hold_uncertainty=slow.hold reference_over_slices=slow.reference \
                         open_lane_outputs=slow.unconstrained unbounded_reset=fast.unconstrained
 flat_sta_case_corners = $(sort $(foreach entry,$(flat_sta_cases),$(word 2,$(subst =, ,$(subst ., ,$(entry))))))
 

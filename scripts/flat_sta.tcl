@@ -137,11 +137,13 @@ namespace eval ::clock_arrival::sta {
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
+# A reference that the narrowed query never served is taken over every
+# register, the slices' included, and fails here whatever the slack.
 lassign $reference_registers kept left
-if {$kept ne ""} {
-  set note [format "NOTE  %-36s %12s  %s" $key.reference $kept "top registers in the port reference, $left slice and SRAM clock pins left out"]
-  lappend rows $note
-  puts $note
+if {$kept ne "" && $kept > 0} {
+  add_row reference 1 $kept "top registers in the port reference, $left slice and SRAM clock pins left out"
+} else {
+  add_row reference 0 0 "the port reference was not narrowed to the top's own registers"
 }
 
 # OpenSTA passes no clock through an ICG whose ENA or SE is held at 1, which

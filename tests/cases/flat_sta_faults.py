@@ -10,7 +10,7 @@
 #   unannotated_net        slow  annotation     one loaded net taken out of the slice SPEF
 #   short_period           fast  setup          clk_core period cut to 400 ps
 #   hold_uncertainty       slow  hold           hold uncertainty raised to 400 ps
-#   reference_over_slices  slow  hold           port reference taken over the slices' registers too
+#   reference_over_slices  slow  reference      port reference taken over the slices' registers too
 #   open_lane_outputs      slow  unconstrained  output delays of the lane ports removed
 #   unbounded_reset        fast  unconstrained  reset bypass on, rst_core_n's set_max_delay removed
 
