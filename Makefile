@@ -119,19 +119,21 @@ ci-early: ci-flow
 # scripts follow.  The library update ECO then runs on both frozen levels,
 # and each ECO level is signed off in its own configuration, with the own
 # scripts again on the ECO databases.  A run that fails does not stop the
-# others: each run's exit status is kept in build/signoff/NAME.exit, every
-# own check runs, and make fails at the end if any of them failed.  OPEN
+# others: each run's exit status is kept in build/signoff/NAME.exit, and
+# each list of own checks keeps its own in build/signoff/own_checks.exit
+# and own_checks_eco.exit, so that a failed check does not stop the ECO
+# either.  make fails at the end if any of them failed.  OPEN
 # leaves its misses in the pending lists and exits 0.  SIGNOFF_FLAGS passes
 # options such as --record to every run.
 .PHONY: signoff signoff-slice signoff-top own-checks bump-sources
 .PHONY: signoff-eco signoff-slice-eco signoff-top-eco own-checks-eco
 
-signoff_runs = scu_slice scu scu_slice_eco scu_eco
+signoff_results = scu_slice scu scu_slice_eco scu_eco own_checks own_checks_eco
 
 signoff: signoff-slice signoff-top own-checks signoff-eco
-	@for name in $(signoff_runs); do \
+	@for name in $(signoff_results); do \
 	  status=$$(cat build/signoff/$$name.exit 2>/dev/null || echo missing); \
-	  echo "signoff run $$name: exit $$status"; \
+	  echo "$$name: exit $$status"; \
 	  test "$$status" = 0 || failed=1; \
 	done; test -z "$$failed"
 
@@ -155,17 +157,16 @@ signoff-top-eco: signoff-top signoff-slice-eco eco-kit-top
 	signoff run signoff/scu_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); echo $$? > build/signoff/scu_eco.exit
 
 # The own checks read the final databases, so they follow both runs.  Each
-# list goes on past a failed check (make -k), and the target fails if any
-# check failed.  The checks share their simulation and case folders and
-# name no prerequisites, so each list runs one check at a time (-j1) also
-# under a parallel make.
+# list goes on past a failed check (make -k).  The checks share their
+# simulation and case folders and name no prerequisites, so each list runs
+# one check at a time (-j1) also under a parallel make.
 own-checks: signoff-top
 	@status=0; \
 	$(MAKE) -j1 -k --no-print-directory scan-shift-slice scan-shift-top xcheck-rtl xcheck-netlist sim-cases || status=1; \
 	$(MAKE) -j1 -k --no-print-directory flat-sta flat-sta-cases check-targets check-targets-cases || status=1; \
 	$(MAKE) -j1 -k --no-print-directory check-top-bands check-top-bands-cases || status=1; \
 	$(MAKE) -j1 -k --no-print-directory check-ir-top check-ir-top-cases || status=1; \
-	exit $$status
+	echo $$status > build/signoff/own_checks.exit
 
 # The same scripts on the ECO databases, with their own output folders.  The
 # flat timing reads the ECO's SPEF, which carries the updated extraction, and
@@ -184,4 +185,4 @@ own-checks-eco: signoff-top-eco own-checks
 	$(MAKE) -j1 -k --no-print-directory $(eco_check_vars) scan-shift-slice scan-shift-top xcheck-netlist || status=1; \
 	$(MAKE) -j1 -k --no-print-directory $(eco_check_vars) flat-sta check-targets check-top-bands check-ir-top || status=1; \
 	$(MAKE) -j1 -k --no-print-directory eco-kit-count || status=1; \
-	exit $$status
+	echo $$status > build/signoff/own_checks_eco.exit
