@@ -179,3 +179,47 @@ level.
    * - scu
      - 240, 240
      - 0, 0
+
+5 Release build
+===============
+
+The release build (closure record, section 13.3) ran the ECO of both levels
+again, on its own frozen databases: the slice within ``make -j2 signoff``,
+and the top by ``make eco-kit-top`` in the same folder after that run had
+stopped. Both frozen levels held the same withdrawn cells as in pass7 (112
+and 240 MAJx2), and both ECO'd levels hold none. The setup figures of the
+stage reports are below.
+
+.. list-table:: Setup at SS through the ECO, release build (stage reports)
+   :header-rows: 1
+
+   * - Level
+     - Frozen, updated extraction
+     - After the replacement
+     - After the repair
+     - After the touch-up
+   * - scu_slice
+     - -0.2 ps
+     - -0.2 ps
+     - +11.4 ps
+     - +11.4 ps
+   * - scu
+     - -7.7 ps
+     - -57.2 ps
+     - -9.0 ps
+     - -6.6 ps
+
+Against the frozen sign-off figures (+21.7 ps and +14.9 ps) the update cost
+the slice about 22 ps and the top about 23 ps of setup before any repair.
+The slice's repair (14.8 minutes) and touch-up (6.5 minutes) left no router
+marker, and ``signoff run signoff/scu_slice_eco.toml --record`` said
+SIGNOFF PASS with 29 checks: setup +12.9 ps, hold +12.1 ps, port skew
+42.8 ps. The top's replacement took 15.5 minutes and its repair 27.4
+minutes, whose whole route left the frozen top's two markers of
+``net3397``. The touch-up (17.4 minutes) repaired slew and
+hold and routed that net again, which kept its markers, and left setup at
+-6.6 ps. ``signoff run signoff/scu_eco.toml --record`` said SIGNOFF FAIL
+with 27 checks passing: setup -6.6 ps on two endpoints of slice 2's
+selector in ``u_dispatch`` (closure record, section 13.4), hold +9.1 ps,
+port skew 29.0 ps, the two router markers, and the ir item open. The
+frozen comparison passes, and no withdrawn cell is left at either level.

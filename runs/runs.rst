@@ -524,3 +524,76 @@ The first run of the top was stopped in its detailed route.
      - 0
      - 2 router markers (M6 spacing of ``net2576`` beside u_slice1), deck clean
      - cells 4,472.6
+
+The ninth pass (closure record, section 13) is the release build: one
+``make -j2 signoff`` on a fresh clone at commit 987a8fb with an empty build
+folder, 8 threads a stage, and the top's ECO finished in the same folder
+(section 13.3). A trial beside it routed the marked net of the release
+top again on a copy, with 4 threads.
+
+.. list-table:: Runs of the ninth pass
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - pass8-trial-openings
+     - scu (pass8 touch-up database)
+     - detailed route of 167 nets, M5 and M7 blocked at the pin openings
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 markers
+     - not kept
+   * - pass9
+     - scu_slice
+     - GDS, sign-off
+     - +21.7
+     - 0
+     - +10.9 ps (FF)
+     - 0
+     - clean, SIGNOFF PASS
+     - cells 2,926.1
+   * - pass9-kit
+     - scu_slice (ECO'd)
+     - GDS, sign-off
+     - +12.9
+     - 0
+     - +12.1 ps (FF)
+     - 0
+     - clean, SIGNOFF PASS
+     - cells 2,932.8
+   * - pass9
+     - scu
+     - GDS, sign-off
+     - +14.9
+     - 0
+     - +6.5 ps (FF)
+     - 0
+     - 2 router markers (M6 short and spacing of ``net3397`` beside u_slice1), deck clean
+     - cells 4,502.3
+   * - pass9-trial-marker
+     - scu (release build's final database)
+     - detailed route of 3 nets, M5 and M7 blocked over the marker, stopped at iteration 27
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 2 markers, moved to y = 182.8 um
+     - not kept
+   * - pass9-kit
+     - scu (ECO'd)
+     - GDS, sign-off
+     - -6.6
+     - -10.0
+     - +9.1 ps (FF)
+     - 0
+     - 2 router markers (the frozen top's), deck clean
+     - cells 4,516.2
