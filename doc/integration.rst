@@ -234,7 +234,10 @@ by class, section 9.2). On the final top of the sixth pass it read 1.32%
 centre node and stays open with a 'tool:' reason. On the release build
 (Closure by class, section 13) it read 1.26% (VDD) and 1.07% (VSS) on the
 frozen top and 1.31% (VDD) and 1.07% (VSS) on the ECO'd top, and on the
-tenth pass (section 14.3) 1.36% (VDD) and 1.07% (VSS) on both. The slice's
+tenth pass (section 14.3) 1.36% (VDD) and 1.07% (VSS) on both. On the
+eleventh pass (section 15.2), built from an empty folder, it read 1.27%
+(VDD) and 1.07% (VSS) on the frozen top and 1.36% (VDD) and 1.07% (VSS) on
+the ECO'd top. The slice's
 own sign-off run reads 0.53% against its 1.0%.
 
 7 What the timing views leave out

@@ -262,3 +262,47 @@ and read +10.4 ps, and the route left the path as it was (closure record,
 section 14.2). Without pin swaps the touch-up's repair upsized one cell, changed the Vt of eight,
 inserted one buffer and cloned one gate, read +10.7 ps, and the route and
 extraction that followed agreed within a picosecond.
+
+7 Eleventh pass
+===============
+
+The eleventh pass (closure record, section 15) built both frozen levels
+and both ECOs by one ``make signoff`` from an empty folder, with the
+scripts of the tenth pass. The slice again held 112 MAJx2 and the top 240,
+all replaced by AO222x2. The setup and hold figures of the stage reports
+are below.
+
+.. list-table:: Stage reports of the ECO, eleventh pass
+   :header-rows: 1
+
+   * - Stage
+     - Slice setup (SS)
+     - Slice hold (FF)
+     - Top setup (SS)
+     - Top hold (FF)
+   * - Frozen, updated extraction
+     - -0.2 ps
+     - +10.8 ps
+     - -3.8 ps
+     - +8.1 ps
+   * - After the replacement
+     - -0.2 ps
+     - +10.9 ps
+     - -69.4 ps
+     - +7.9 ps
+   * - After the repair and its whole route
+     - +11.4 ps
+     - +11.1 ps
+     - -4.3 ps
+     - +3.0 ps
+   * - After the touch-up
+     - +11.4 ps
+     - +12.1 ps
+     - +11.9 ps
+     - +6.1 ps
+
+Sign-off read +12.9 ps of setup and +12.1 ps of hold at the slice, and
++11.9 ps and +6.1 ps at the top, with 0 withdrawn cells in either level's
+database and netlist. Against the frozen top's sign-off figure (+12.2 ps)
+the update cost 16.0 ps of setup before any repair. Every route of the ECO
+ended without a marker.

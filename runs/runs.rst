@@ -660,3 +660,56 @@ copy of the release build's folder, 8 threads a stage (section 14.3).
      - 0
      - 0 router markers, deck clean
      - cells 4,519.6
+
+The eleventh pass (closure record, section 15) is one ``make -j2 signoff``
+on a fresh clone at commit 5020459 with an empty build folder, 8 threads a
+stage, which built all four configurations without a stop.
+
+.. list-table:: Runs of the eleventh pass
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - pass11
+     - scu_slice
+     - GDS, sign-off
+     - +21.7
+     - 0
+     - +10.9 ps (FF)
+     - 0
+     - 0 router markers, deck clean
+     - cells 2,926.1
+   * - pass11-kit
+     - scu_slice (ECO'd)
+     - GDS, sign-off
+     - +12.9
+     - 0
+     - +12.1 ps (FF)
+     - 0
+     - 0 router markers, deck clean
+     - cells 2,932.8
+   * - pass11
+     - scu
+     - GDS, sign-off
+     - +12.2
+     - 0
+     - +7.5 ps (FF)
+     - 0
+     - 0 router markers, deck clean
+     - cells 4,509.0
+   * - pass11-kit
+     - scu (ECO'd)
+     - GDS, sign-off
+     - +11.9
+     - 0
+     - +6.1 ps (FF)
+     - 0
+     - 0 router markers, deck clean
+     - cells 4,524.3
