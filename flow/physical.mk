@@ -36,9 +36,10 @@ endef
 # routed_stages(directory, level, SDC, extra inputs, extra stream pairs)
 define routed_stages
 $(1)/cts.sha256: $(1)/place.odb FORCE
-	$$(call stage_stamp,$(1)/place.odb $(3) $(4) flow/stages/cts.tcl $$(stage_helpers) $$(flow_helpers))
+	$$(call stage_stamp,$(1)/place.odb $(3) $(4) flow/stages/cts.tcl flow/stages/cts_legalise.tcl $$(stage_helpers) $$(flow_helpers))
 $(1)/cts.odb: $(1)/cts.sha256
 	LEVEL=$(2) LEVEL_DIR=$(1) LEVEL_SDC=$(3) $$(OPENROAD) -log $(1)/logs/cts.log flow/stages/cts.tcl
+	$(if $(filter scu,$(2)),LEVEL=$(2) LEVEL_DIR=$(1) LEVEL_SDC=$(3) $$(OPENROAD) -log $(1)/logs/cts_legalise.log flow/stages/cts_legalise.tcl)
 
 $(1)/global_route.sha256: $(1)/cts.odb FORCE
 	$$(call stage_stamp,$(1)/cts.odb $(3) $(4) flow/stages/global_route.tcl $$(stage_helpers) $$(flow_helpers))

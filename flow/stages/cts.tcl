@@ -113,6 +113,17 @@ repair_timing -hold -hold_margin 5 -allow_setup_violations
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0 -repair_tns 100
 
+# At the top the last legalisation and mirroring run in a session of their
+# own (cts_legalise.tcl).  Run here, the mirroring's result changed between
+# builds with the same inputs and log, since it visits the nets in an order
+# set by their addresses, and this session's multi-threaded edits leave
+# those unrepeatable.  The slice's tree database has repeated in every
+# build, and its frozen database is kept as it is.
+if {$level eq "scu"} {
+  write_db $level_dir/cts_tree.odb
+  exit
+}
+
 with_partial_blockages_lifted {
   detailed_placement
   optimize_mirroring
