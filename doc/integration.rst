@@ -237,7 +237,8 @@ frozen top and 1.31% (VDD) and 1.07% (VSS) on the ECO'd top, and on the
 tenth pass (section 14.3) 1.36% (VDD) and 1.07% (VSS) on both. On the
 eleventh pass (section 15.2), built from an empty folder, it read 1.27%
 (VDD) and 1.07% (VSS) on the frozen top and 1.36% (VDD) and 1.07% (VSS) on
-the ECO'd top. The slice's
+the ECO'd top, and on the twelfth pass (section 16.3), whose top databases
+equal the tenth pass's, 1.36% (VDD) and 1.07% (VSS) on both. The slice's
 own sign-off run reads 0.53% against its 1.0%.
 
 7 What the timing views leave out

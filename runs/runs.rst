@@ -713,3 +713,58 @@ stage, which built all four configurations without a stop.
      - 0
      - 0 router markers, deck clean
      - cells 4,524.3
+
+The twelfth pass (closure record, section 16) tried the top's tree stage
+on copies of the eleventh pass's placed database, 8 threads a run, and was
+then built by ``make -j2 signoff`` at commit a203f0e in a copy of the
+eleventh pass's build folder, 8 threads a stage. Its top databases equal
+the tenth pass's.
+
+.. list-table:: Runs of the twelfth pass
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - pass12-trial-tree (twelve runs)
+     - scu (eleventh pass's placed database)
+     - tree stage, whole or in parts (section 16.1)
+     - not compared
+     - not compared
+     - not compared
+     - not routed
+     - not routed
+     - not kept
+   * - pass12-trial-slice-tree
+     - scu_slice (eleventh pass's placed database)
+     - tree stage with the separate last session (section 16.1)
+     - not compared
+     - not compared
+     - not compared
+     - not routed
+     - not routed
+     - not kept
+   * - pass12
+     - scu
+     - GDS, sign-off
+     - +12.3
+     - 0
+     - +7.0 ps (FF)
+     - 0
+     - 0 router markers, deck clean
+     - cells 4,504.1
+   * - pass12-kit
+     - scu (ECO'd)
+     - GDS, sign-off
+     - +11.3
+     - 0
+     - +8.2 ps (FF)
+     - 0
+     - 0 router markers, deck clean
+     - cells 4,519.6

@@ -5,38 +5,38 @@ scu,bench_mapburst_chunk_pairs_per_kcycle,3371
 scu,bench_rotate_chunk_pairs_per_kcycle,3879
 scu,bench_window_end_ns,4439
 scu,bench_window_start_ns,2448
-scu,cell_area_um2,4509.01
+scu,cell_area_um2,4504.05
 scu,core_area_um2,73710
 scu,die_area_um2,74303.6
 scu,excepted_endpoints,2106
 scu,exceptions,18
-scu,hold_slack_ns,0.007547
+scu,hold_slack_ns,0.00701
 scu,max_delays_ns,15.9375
 scu,period_ns,0.9375
-scu,power_mw,192.005
-scu,setup_slack_ns,0.012214
+scu,power_mw,192.004
+scu,setup_slack_ns,0.012261
 scu,synth_cells,20205
 scu,timed_endpoints,28312
-scu,wire_length_um,229258
+scu,wire_length_um,229050
 scu_eco,bench_chunk_pairs_per_kcycle,3868
 scu_eco,bench_cycles,5168
 scu_eco,bench_mapburst_chunk_pairs_per_kcycle,3371
 scu_eco,bench_rotate_chunk_pairs_per_kcycle,3879
 scu_eco,bench_window_end_ns,4439
 scu_eco,bench_window_start_ns,2448
-scu_eco,cell_area_um2,4524.26
+scu_eco,cell_area_um2,4519.6
 scu_eco,core_area_um2,73710
 scu_eco,die_area_um2,74303.6
 scu_eco,excepted_endpoints,2106
 scu_eco,exceptions,18
-scu_eco,hold_slack_ns,0.006085
+scu_eco,hold_slack_ns,0.008161
 scu_eco,max_delays_ns,15.9375
 scu_eco,period_ns,0.9375
 scu_eco,power_mw,192.799
-scu_eco,setup_slack_ns,0.0119
+scu_eco,setup_slack_ns,0.011263
 scu_eco,synth_cells,20205
 scu_eco,timed_endpoints,28312
-scu_eco,wire_length_um,229528
+scu_eco,wire_length_um,229254
 scu_slice,bench_chunk_pairs_per_kcycle,3868
 scu_slice,bench_cycles,5168
 scu_slice,bench_mapburst_chunk_pairs_per_kcycle,3371
