@@ -750,6 +750,15 @@ the tenth pass's.
      - not routed
      - not routed
      - not kept
+   * - pass12-trial-shared-tail
+     - scu_slice (twelfth pass's folder)
+     - tree stage with its last part in one file, then stopped in detailed route (section 16.1)
+     - not compared
+     - not compared
+     - not compared
+     - not compared
+     - stopped
+     - not kept
    * - pass12
      - scu
      - GDS, sign-off
