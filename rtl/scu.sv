@@ -347,6 +347,7 @@ module scu (
     .clk_core       (clk_core),
     .rst_core_n     (core_reset_n),
     .scan_en        (scan_en),
+    .core_live      (core_live),
     .reg_req        (reg_req),
     .reg_write      (reg_write),
     .reg_word       (reg_addr[15:2]),

@@ -8,6 +8,7 @@ module scu_regs (
   input  logic        clk_core,
   input  logic        rst_core_n,
   input  logic        scan_en,
+  input  logic        core_live,
 
   input  logic        reg_req,
   input  logic        reg_write,
@@ -60,7 +61,8 @@ module scu_regs (
     .held_wdata  (held_wdata),
     .acknowledge (acknowledge),
     .read_hold   (read_hold),
-    .core_ready  (core_ready)
+    .core_ready  (core_ready),
+    .core_live   (core_live)
   );
 
   // ==========================================================================

@@ -20,7 +20,8 @@ module scu_regs_port (
   output logic [1:0]  held_wdata,
   input  logic        acknowledge,
   input  logic [31:0] read_hold,
-  input  logic        core_ready
+  input  logic        core_ready,
+  input  logic        core_live
 );
 
   localparam logic [13:0] REG_STATUS = 14'h010;
@@ -40,6 +41,7 @@ module scu_regs_port (
   // before the clk_core side is seen to have dropped its acknowledge.
   logic acknowledge_synced;
   logic core_ready_synced;
+  logic core_live_synced;
 
   scu_sync #(
     .RESET_VALUE (1'b1)
@@ -59,6 +61,18 @@ module scu_regs_port (
     .data_out (core_ready_synced)
   );
 
+  // The live level is sampled through a clk_reg reset as well, so that a
+  // clk_core reset that begins while this side is still in reset is seen
+  // once it ends.
+  scu_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_core_live_sync (
+    .clock    (clk_reg),
+    .reset_n  (1'b1),
+    .data_in  (core_live),
+    .data_out (core_live_synced)
+  );
+
   // ==========================================================================
   // Request detection
   // ==========================================================================
@@ -71,6 +85,10 @@ module scu_regs_port (
   logic   request_seen;
   logic   request_last;
   logic   reset_seen;
+  logic   core_live_last;
+  logic   core_reset_seen;
+  logic   waiting;
+  logic   drop;
   logic   start;
 
   always_ff @(posedge clk_reg) begin
@@ -78,12 +96,23 @@ module scu_regs_port (
     reset_seen   <= rst_reg_n;
   end
 
-  assign start = (state == IDLE) & request_seen & ~request_last & core_ready_synced & ~acknowledge_synced;
+  always_ff @(posedge clk_reg) begin
+    core_live_last <= core_live_synced;
+  end
+
+  // A clk_core reset is seen here when the live level falls. A request that
+  // is still waiting to start at that edge was raised before the reset was
+  // seen, so it is ended as an abort rather than performed after the reset.
+  assign core_reset_seen = core_live_last & ~core_live_synced;
+  assign waiting         = ((state == IDLE) | (state == RELEASE)) & request_seen & ~request_last;
+  assign drop            = waiting & core_reset_seen;
+  assign start           = (state == IDLE) & request_seen & ~request_last & core_ready_synced & ~acknowledge_synced
+                         & ~core_reset_seen;
 
   always_ff @(posedge clk_reg) begin
     if (!rst_reg_n)
       request_last <= request_seen & (request_last | reset_seen);
-    else if (start)
+    else if (start | drop)
       request_last <= 1'b1;
     else if (!request_seen)
       request_last <= 1'b0;
@@ -113,9 +142,9 @@ module scu_regs_port (
   // Handshake
   // ==========================================================================
 
-  // A clk_core reset seen while the acknowledge is awaited ends the access
-  // at once with zero data and sets ABORT. The acknowledge wins if both
-  // arrive at one edge.
+  // A clk_core reset seen while the acknowledge is awaited, or while the
+  // request waits to start, ends the access at once with zero data and sets
+  // ABORT. The acknowledge wins if both arrive at one edge.
   logic finish;
   logic abort;
   logic abort_flag;
@@ -124,7 +153,7 @@ module scu_regs_port (
 
   // Ends of an access
   assign finish        = (state == WAIT) & acknowledge_synced;
-  assign abort         = (state == WAIT) & ~acknowledge_synced & ~core_ready_synced;
+  assign abort         = ((state == WAIT) & ~acknowledge_synced & ~core_ready_synced) | drop;
   assign status_access = held_word == REG_STATUS;
   assign status_clear  = finish & held_write & status_access & held_wdata[0];
 
@@ -138,7 +167,10 @@ module scu_regs_port (
       abort_flag <= (abort_flag & ~status_clear) | abort;
       case (state)
         IDLE: begin
-          if (start) begin
+          if (drop) begin
+            state   <= ACK;
+            reg_ack <= 1'b1;
+          end else if (start) begin
             state   <= WAIT;
             request <= 1'b1;
           end
@@ -159,8 +191,12 @@ module scu_regs_port (
           end
         end
         RELEASE: begin
-          if (!acknowledge_synced)
+          if (drop) begin
+            state   <= ACK;
+            reg_ack <= 1'b1;
+          end else if (!acknowledge_synced) begin
             state <= IDLE;
+          end
         end
       endcase
     end

@@ -81,8 +81,8 @@ report = "$slice_report"
 # ----------------------------------------------------------------------------
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_regs.u_core.acknowledge", "u_regs.u_core.core_ready", "u_regs.u_port.request"]
-reason = "register handshake levels, each through a two-stage scu_sync"
+from   = ["u_regs.u_core.acknowledge", "u_regs.u_core.core_ready", "core_live", "u_regs.u_port.request"]
+reason = "register handshake levels and the clk_core live level, each through a two-stage scu_sync"
 
 [[crossing]]
 scheme = "qualified"
