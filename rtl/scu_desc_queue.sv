@@ -28,7 +28,9 @@ module scu_desc_queue
   input  logic [63:0] ram_read_data
 );
 
-  localparam int CAPACITY = 256;
+  localparam int CAPACITY     = 256;
+  localparam int TAIL_DEPTH   = 6;
+  localparam int BUFFER_DEPTH = 4;
 
   // ==========================================================================
   // Input register
@@ -89,33 +91,124 @@ module scu_desc_queue
   end
 
   // ==========================================================================
+  // Entries
+  // ==========================================================================
+
+  // An entry keeps the descriptor fields and the check of its reserved bits,
+  // 48 bits, so four entries fill three SRAM words. Packing leaves one port
+  // cycle in four free while a descriptor is transferred at every edge, and
+  // the reads that refill the output buffer take those cycles.
+  localparam int ENTRY_BITS = 48;
+
+  typedef logic [ENTRY_BITS-1:0] entry_t;
+
+  entry_t incoming_entry;
+
+  assign incoming_entry = {|incoming[63:47], incoming[46:0]};
+
+  // Order of the entries, oldest first: output buffer, words in the SRAM and
+  // on their way out of it, the group being written, then the tail.
+  logic [1:0] group_phase;
+  logic [1:0] read_phase;
+  logic [8:0] stored;
+  logic       read_issued;
+  logic       read_returning;
+  logic       sram_empty;
+
+  assign read_issued = ram_enable & ~ram_write;
+  assign sram_empty  = (group_phase == 2'd0) & (stored == 9'd0) & ~read_issued & ~read_returning;
+
+  // ==========================================================================
+  // Tail
+  // ==========================================================================
+
+  // Entries wait here until four of them make a group of three words, and
+  // pass straight to the output buffer while nothing older is in the SRAM.
+  entry_t [TAIL_DEPTH-1:0] tail;
+  logic   [2:0]            tail_count;
+  logic   [2:0]            buffer_count;
+  logic                    buffer_room;
+  logic                    tail_bypass;
+  logic                    direct_bypass;
+  logic                    append;
+  logic                    write_word;
+  logic                    group_done;
+  logic   [2:0]            shift;
+  logic   [2:0]            append_slot;
+
+  assign buffer_room   = buffer_count != 3'(BUFFER_DEPTH);
+  assign tail_bypass   = sram_empty & buffer_room & (tail_count != 3'd0);
+  assign direct_bypass = sram_empty & buffer_room & (tail_count == 3'd0) & transfer;
+  assign append        = transfer & ~direct_bypass;
+
+  // A group starts once four entries wait and none can pass, and its three
+  // words go out in consecutive cycles.
+  assign write_word = (group_phase != 2'd0) | ((tail_count >= 3'd4) & ~tail_bypass);
+  assign group_done = write_word & (group_phase == 2'd2);
+
+  always_comb begin
+    if (group_done)
+      shift = 3'd4;
+    else if (tail_bypass)
+      shift = 3'd1;
+    else
+      shift = 3'd0;
+  end
+
+  assign append_slot = tail_count - shift;
+
+  always_ff @(posedge clk_core) begin
+    for (int slot = 0; slot < TAIL_DEPTH; slot++) begin
+      if (append && 3'(slot) == append_slot)
+        tail[slot] <= incoming_entry;
+      else if (slot + 4 < TAIL_DEPTH && shift == 3'd4)
+        tail[slot] <= tail[slot + 4];
+      else if (slot + 1 < TAIL_DEPTH && shift == 3'd1)
+        tail[slot] <= tail[slot + 1];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n)
+      tail_count <= 3'd0;
+    else
+      tail_count <= append_slot + 3'(append);
+  end
+
+  // ==========================================================================
   // SRAM port
   // ==========================================================================
 
-  // A push owns the port in its cycle, and reads to refill the output buffer
-  // use the cycles without one. A push bypasses the SRAM when nothing is
-  // stored or on its way out of it. Neither decision waits for a pop in the
-  // same cycle.
-  logic [8:0] stored;
-  logic [7:0] write_pointer;
-  logic [7:0] read_pointer;
-  logic       read_issued;
-  logic       read_returning;
-  logic [1:0] in_flight;
-  logic [1:0] buffer_count;
-  logic       bypass;
-  logic       push;
-  logic       issue_read;
+  // A group's words take the port first, and a read uses a free cycle when
+  // the output buffer has room for every entry already on its way.
+  logic [7:0]  write_pointer;
+  logic [7:0]  read_pointer;
+  logic [63:0] group_word;
+  logic [1:0]  ram_phase;
+  logic [1:0]  returning_phase;
+  logic [2:0]  expected;
+  logic [2:0]  read_yield;
+  logic        issue_read;
 
-  // Port decisions
-  assign read_issued = ram_enable & ~ram_write;
-  assign in_flight   = 2'(read_issued) + 2'(read_returning);
-  assign bypass      = transfer & (stored == 9'd0) & (in_flight == 2'd0) & (buffer_count != 2'd2);
-  assign push        = transfer & ~bypass;
-  assign issue_read  = ~push & (stored != 9'd0) & (3'(buffer_count) + 3'(in_flight) < 3'd2);
+  always_comb begin
+    case (group_phase)
+      2'd0:    group_word = {tail[1][15:0], tail[0]};
+      2'd1:    group_word = {tail[2][31:0], tail[1][47:16]};
+      default: group_word = {tail[3], tail[2][47:32]};
+    endcase
+  end
+
+  // The last word of a group completes two entries
+  assign read_yield = (read_phase == 2'd2) ? 3'd2 : 3'd1;
+  assign expected   = (read_issued ? ((ram_phase == 2'd2) ? 3'd2 : 3'd1) : 3'd0)
+                    + (read_returning ? ((returning_phase == 2'd2) ? 3'd2 : 3'd1) : 3'd0);
+  assign issue_read = ~write_word & (stored != 9'd0)
+                    & (4'(buffer_count) + 4'(expected) + 4'(read_yield) <= 4'(BUFFER_DEPTH));
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
+      group_phase    <= 2'd0;
+      read_phase     <= 2'd0;
       stored         <= 9'd0;
       write_pointer  <= 8'd0;
       read_pointer   <= 8'd0;
@@ -123,60 +216,98 @@ module scu_desc_queue
       ram_write      <= 1'b0;
       read_returning <= 1'b0;
     end else begin
-      stored         <= stored + 9'(push) - 9'(issue_read);
-      write_pointer  <= write_pointer + 8'(push);
+      if (write_word)
+        group_phase <= group_done ? 2'd0 : group_phase + 2'd1;
+      if (issue_read)
+        read_phase <= (read_phase == 2'd2) ? 2'd0 : read_phase + 2'd1;
+      stored         <= stored + 9'(write_word) - 9'(issue_read);
+      write_pointer  <= write_pointer + 8'(write_word);
       read_pointer   <= read_pointer + 8'(issue_read);
-      ram_enable     <= push | issue_read;
-      ram_write      <= push;
+      ram_enable     <= write_word | issue_read;
+      ram_write      <= write_word;
       read_returning <= read_issued;
     end
   end
 
   // Port register
   always_ff @(posedge clk_core) begin
-    ram_address    <= push ? write_pointer : read_pointer;
-    ram_write_data <= incoming;
+    ram_address     <= write_word ? write_pointer : read_pointer;
+    ram_write_data  <= group_word;
+    ram_phase       <= read_phase;
+    returning_phase <= ram_phase;
+  end
+
+  // ==========================================================================
+  // Read side
+  // ==========================================================================
+
+  // The part of an entry that the next word completes
+  logic [31:0] residue;
+  entry_t      unpacked_first;
+  entry_t      unpacked_second;
+
+  always_comb begin
+    case (returning_phase)
+      2'd0:    unpacked_first = ram_read_data[47:0];
+      2'd1:    unpacked_first = {ram_read_data[31:0], residue[15:0]};
+      default: unpacked_first = {ram_read_data[15:0], residue};
+    endcase
+  end
+
+  assign unpacked_second = ram_read_data[63:16];
+
+  always_ff @(posedge clk_core) begin
+    if (read_returning)
+      residue <= (returning_phase == 2'd0) ? {16'd0, ram_read_data[63:48]} : ram_read_data[63:32];
   end
 
   // ==========================================================================
   // Output buffer
   // ==========================================================================
 
-  // An entry keeps the descriptor fields and the check of its reserved
-  // bits, so that the dispatcher reads both from flip-flops.
-  logic [1:0][47:0] buffer;
-  logic             buffer_write;
-  logic             buffer_read;
-  logic             insert;
-  logic [63:0]      insert_data;
-  logic [47:0]      insert_entry;
-  logic [47:0]      head;
+  entry_t [BUFFER_DEPTH-1:0] buffer;
+  logic   [1:0]              buffer_write;
+  logic   [1:0]              buffer_read;
+  logic   [1:0]              inserted;
+  entry_t                    insert_first;
+  entry_t                    insert_second;
+  entry_t                    head;
 
-  // Insertion from the bypass or the SRAM
-  assign insert       = bypass | read_returning;
-  assign insert_data  = bypass ? incoming : ram_read_data;
-  assign insert_entry = {|insert_data[63:47], insert_data[46:0]};
+  // Insertion from a bypass or from the SRAM, never both in one cycle
+  always_comb begin
+    if (read_returning) begin
+      inserted      = (returning_phase == 2'd2) ? 2'd2 : 2'd1;
+      insert_first  = unpacked_first;
+      insert_second = unpacked_second;
+    end else begin
+      inserted      = 2'(tail_bypass | direct_bypass);
+      insert_first  = tail_bypass ? tail[0] : incoming_entry;
+      insert_second = unpacked_second;
+    end
+  end
 
   always_ff @(posedge clk_core) begin
-    if (insert)
-      buffer[buffer_write] <= insert_entry;
+    if (inserted != 2'd0)
+      buffer[buffer_write] <= insert_first;
+    if (inserted == 2'd2)
+      buffer[buffer_write + 2'd1] <= insert_second;
   end
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
-      buffer_count <= 2'd0;
-      buffer_write <= 1'b0;
-      buffer_read  <= 1'b0;
+      buffer_count <= 3'd0;
+      buffer_write <= 2'd0;
+      buffer_read  <= 2'd0;
     end else begin
-      buffer_count <= buffer_count + 2'(insert) - 2'(pop);
-      buffer_write <= buffer_write ^ insert;
-      buffer_read  <= buffer_read ^ pop;
+      buffer_count <= buffer_count + 3'(inserted) - 3'(pop);
+      buffer_write <= buffer_write + inserted;
+      buffer_read  <= buffer_read + 2'(pop);
     end
   end
 
   // Head
   assign head          = buffer[buffer_read];
-  assign head_valid    = buffer_count != 2'd0;
+  assign head_valid    = buffer_count != 3'd0;
   assign head_data     = head[46:0];
   assign head_reserved = head[47];
 
