@@ -21,8 +21,11 @@ each coordinate at which both chunks hold a value.
 Every port is sampled and driven on the rising edge of its clock. The fill,
 descriptor and lane ports are on ``clk_core``. The register port is on
 ``clk_reg``, which is asynchronous to ``clk_core``. A transfer on a valid/ready
-port takes place at an edge at which both valid and ready are 1. A
-request/acknowledge port follows the four-phase protocol of section 6.
+port takes place at an edge at which both valid and ready are 1. On the fill
+and descriptor ports, valid may fall and the data offered with it may change
+at any edge before the transfer. The block takes what is offered at the
+transfer edge. A request/acknowledge port follows the four-phase protocol of
+section 6.
 
 2 Ports
 =======
@@ -109,10 +112,12 @@ Empty chunks take no slot.
 ---------------
 
 ``fill_ready`` can be 0 while a map write is in progress, because the map RAM
-takes four cycles for each map beat and shares them with map fetches. Slot
-writes can be taken at one beat per cycle. A slot write is written into its slice within five
-cycles of its transfer, and it takes that slice's memories for one cycle, in
-which the slice starts no chunk read.
+takes four cycles for each map beat and shares them with map fetches. A map
+beat is written within 24 ``clk_core`` cycles of its transfer, and outside
+reset ``fill_ready`` is 1 whenever no map beat has been transferred in the
+last 24 cycles. Slot writes can be taken at one beat per cycle. A slot write
+is written into its slice within five cycles of its transfer, and it takes
+that slice's memories for one cycle, in which the slice starts no chunk read.
 
 4 Descriptor port
 =================
@@ -169,8 +174,8 @@ again from lane ``8*s``. Lanes at and above ``8*s + LANES`` are never valid.
 A slice's word is transferred at an edge at which ``lane_ready[s]`` is 1 and
 any ``lane_valid`` bit of the slice is 1. All valid lanes of the slice
 transfer together. Until then the slice's ``lane_valid``, ``lane_a``,
-``lane_b`` and ``lane_index`` bits hold their values. The contents of lanes
-whose ``lane_valid`` is 0 are undefined.
+``lane_b`` and ``lane_index`` bits hold their values, in invalid lanes too.
+The contents of lanes whose ``lane_valid`` is 0 are undefined.
 
 5.2 Order and rate
 ------------------
@@ -182,8 +187,12 @@ may emit words of a later descriptor while another slice still works on an
 earlier one.
 
 With ``lane_ready`` held at 1, each slice reads one chunk pair per cycle
-except in cycles in which it takes a slot write. The dispatcher keeps every
-slice that has work busy across descriptor boundaries. The sustained rate is
+except in cycles in which it takes a slot write. Within the limit below, the
+dispatcher keeps every slice that has work busy across descriptor
+boundaries. It starts the map fetch of a descriptor only while every slice
+holds fewer than four descriptors, counting the one that the slice works on
+and every descriptor whose maps are being fetched, so a slice with work can
+wait while another slice works through a full queue. The sustained rate is
 at least 3,800 chunk pairs per 1,000 cycles for random fiber pairs with about
 32 matching chunks.
 
@@ -195,14 +204,15 @@ the slice's output is full and held by ``lane_ready``.
 --------------
 
 A descriptor is complete when every chunk read that it causes has been
-issued. Completion is counted in descriptor transfer order: a descriptor that
-finishes its reads before an earlier one (in another slice) is counted only
-after the earlier one, and a descriptor with no matching chunk or with a
-reserved bit set is counted in its turn. ``DESC_COMPLETED`` (section 7) is the
-number of complete descriptors. When it has reached ``n``, the first ``n``
-descriptors issue no further chunk or map read, so their slots and maps may be
-written again. Pairs of a complete descriptor may still be waiting at the lane
-outputs.
+issued. A descriptor without a chunk read is complete once its maps have been
+read, or once it leaves the queue if a reserved bit is set. Completion is
+counted in descriptor transfer order, so a descriptor that finishes its reads
+before an earlier one (in another slice) is counted only after the earlier
+one. ``DESC_COMPLETED`` (section 7) counts a descriptor within eight
+``clk_core`` cycles once it and every earlier descriptor are complete. When it
+has reached ``n``, the first ``n`` descriptors issue no further chunk or map
+read, so their slots and maps may be written again. Pairs of a complete
+descriptor may still be waiting at the lane outputs.
 
 6 Register port
 ===============
@@ -262,10 +272,10 @@ Address Name            Access Description
 0x040   REG_STATUS      RW1C   register port flags (section 7.3)
 ======= =============== ====== =========================================================
 
-RO registers ignore writes. RC counters are cleared by a write of any value.
-Counters are 32 bits wide and wrap. All registers except ``REG_STATUS`` are in
-the ``clk_core`` domain and reset to 0 with ``rst_core_n``. ``CONTROL`` bits
-31:1 read as 0.
+RO registers ignore writes. RC counters are cleared by a write of any value,
+and a read leaves them unchanged. Counters are 32 bits wide and wrap. All
+registers except ``REG_STATUS`` are in the ``clk_core`` domain and reset to 0
+with ``rst_core_n``. ``CONTROL`` bits 31:1 read as 0.
 
 ``CHUNK_PAIRS`` counts every chunk pair passed to a slice, including pairs
 without a match, so it can increase by up to four in one cycle. ``LANE_PAIRS`` increases by the
@@ -284,7 +294,8 @@ Bit Name           Type  Description
 8   BUSY           RO    DESC_ACCEPTED differs from DESC_COMPLETED
 === ============== ===== ================================================================
 
-Other bits read as 0.
+``FILL_ILLEGAL`` is set within eight ``clk_core`` cycles of the illegal
+beat's transfer. Other bits read as 0.
 
 7.3 REG_STATUS
 --------------
@@ -305,9 +316,12 @@ Bit Name           Type  Description
 ------------------------------
 
 Each domain has one asynchronous, active-low reset. Assertion and release are
-both synchronized to the domain's clock, and the reset then reaches every
-flip-flop of the domain at one edge. Each reset must be held low for at least
-four cycles of the slower of ``clk_core`` and ``clk_reg``. The two resets may
+both synchronized to the domain's clock, and the reset then reaches the
+domain's flip-flops in the top level at one edge and those in the slices one
+edge later. In mode func either clock may run at any frequency up to its
+rated one, in any ratio to the other. Each reset must be held low for at
+least four cycles of the slower of ``clk_core`` and ``clk_reg``, and
+``rst_core_n`` also for at least six ``clk_core`` cycles. The two resets may
 be asserted and released in any order and at any time relative to each other.
 
 While ``rst_core_n`` is low, ``fill_ready``, ``desc_ready`` and every
@@ -326,10 +340,11 @@ so are lane words that have not been transferred. ``DESC_ACCEPTED``,
 ``DESC_COMPLETED`` and every counter restart from 0.
 
 The chunk slots and the map RAM keep their contents, with two exceptions. A
-map write that is in progress may leave its maps partly written, so every map
-must be written again after a ``clk_core`` reset. A slot write transferred in
-the eight cycles before the reset, or offered while ``rst_core_n`` is low, is
-either written whole or not at all.
+map beat transferred in the 24 ``clk_core`` cycles before the reset may leave
+its two maps partly written, and those two maps must be written again. Every
+other map keeps its contents. A slot write transferred in the eight cycles
+before the reset, or offered while ``rst_core_n`` is low, is either written
+whole or not at all.
 
 A register access whose commit edge came before the reset stands, and one
 whose commit edge had not come is dropped. Its effect on the ``clk_core``
@@ -338,7 +353,9 @@ raised for the access when the reset was seen in the ``clk_reg`` domain, the
 access is ended with one ``reg_ack``, with ``reg_rdata`` at 0, and
 ``REG_STATUS.ABORT`` is set. The access is never performed again. An access
 that is requested while the ``clk_core`` logic is in reset waits until it has
-left reset and is then performed.
+left reset and is then performed. An access requested less than four
+``clk_core`` cycles and two ``clk_reg`` cycles after ``rst_core_n`` falls may
+instead be ended as an abort.
 
 8.3 Reset of clk_reg
 --------------------

@@ -60,7 +60,8 @@ Unit                Function
 =================== ===========================================================================
 ``scu_fill``        registers each fill beat, checks and decodes it, broadcasts slot writes to
                     the slices and writes map beats into ``u_map_ram``
-``scu_desc_queue``  256-entry descriptor queue in ``u_desc_ram`` with a two-entry output buffer
+``scu_desc_queue``  256-entry descriptor queue, four entries to three words of ``u_desc_ram``,
+                    with a six-entry tail and a four-entry output buffer
 ``scu_dispatch``    fetches the four map words of each descriptor, intersects the maps, keeps
                     a queue of four descriptors for each slice and selects one chunk pair per
                     slice and cycle
@@ -79,8 +80,8 @@ chunk's slot as the base plus the number of non-empty chunks of that class
 below ``j``. Fetching runs ahead while the queues have room, so a slice with
 few matches in one descriptor moves on to the next while another slice is
 still busy. The last pair of a descriptor for a slice carries ``disp_last``,
-and the slice pulses ``read_done`` when it issues that pair's read.
-Descriptors are counted complete in transfer order.
+and the slice's ``read_done`` is 1 in the cycle after edge 0 (section 3.2) of
+that pair's read. Descriptors are counted complete in transfer order.
 
 3.2 Slice
 ---------
@@ -108,7 +109,11 @@ the capture and hold entries have room. The output has a two-entry queue, the
 lane registers and one skid entry, so the stall of the count, select and
 gather stages is a function of flip-flops only and ``lane_ready`` steers just
 the load of the output queue. A slot write takes the slice's SRAMs for one
-cycle, in which no chunk read is issued.
+cycle, in which no chunk read is issued. It carries the chunk map on
+``wr_map`` and value ``v`` at bits ``[16v +: 16]`` of ``wr_values``. A slot
+write at or before the edge at which a pair is transferred on the ``disp_*``
+port is seen by that pair's read, and a later one has a free order with that
+read.
 
 4 Memories
 ==========
@@ -214,7 +219,10 @@ and the only crossing between them is the register handshake: a request
 level with held address and data, synchronized into ``clk_core``, and an
 acknowledge level with held read data, synchronized back. A ready level from
 the ``clk_core`` side tells the ``clk_reg`` side that the core is out of
-reset. Each synchronizer is a ``scu_sync`` of two flip-flops. The crossing
+reset and has seen the request low. A live level, low exactly while the
+``clk_core`` logic is in reset, is synchronized by flip-flops that a
+``clk_reg`` reset does not clear, and its fall ends a request that is still
+waiting to start as an abort. Each synchronizer is a ``scu_sync`` of two flip-flops. The crossing
 paths are bounded by ``set_max_delay -ignore_clock_latency`` to one
 ``clk_core`` period, with hold checks removed, because the held data is
 stable for several cycles of both clocks before it is sampled.
@@ -255,17 +263,25 @@ Each domain has one asynchronous active-low reset pin. ``scu_reset_sync``
 releases it through two flip-flops with asynchronous clear, passes it through
 two plain flip-flops, so that a late-settling first stage never reaches the
 logic, and drives the distributed reset from one more register. Every other
-flip-flop takes that reset synchronously, so the whole domain enters and
-leaves reset at one edge, and maps to a scan flip-flop (ASAP7 has no scan
-flip-flop with an asynchronous reset). The slice registers its reset once
-more. In mode shift ``test_mode`` bypasses the synchronizers.
+flip-flop of the top level takes that reset synchronously, so the top level
+enters and leaves reset at one edge, and maps to a scan flip-flop (ASAP7 has
+no scan flip-flop with an asynchronous reset). The slice registers its reset
+once more, so the slices follow one edge later. In mode shift ``test_mode``
+bypasses the synchronizers.
 
 The ready and valid outputs of each domain are ANDed with its raw reset, so
 no transfer completes at an edge at which the reset is low. SRAM enables come
-only from flip-flops, so a write is never cut within a cycle. The minimum
-reset length of four cycles of the slower clock covers the synchronizers, the
-slice's reset register and the register handshake, whose ``clk_reg`` side must
-see a ``clk_core`` reset to end an access in progress.
+only from flip-flops, so a write is never cut within a cycle. Each reset must
+be held low for at least four cycles of the slower of ``clk_core`` and
+``clk_reg``, and ``rst_core_n`` also for at least six ``clk_core`` cycles.
+The four cycles cover the synchronizers and the register handshake, whose
+``clk_reg`` side must see a ``clk_core`` reset to end an access in progress.
+The top level's flip-flops are cleared at the fourth ``clk_core`` edge after
+``rst_core_n`` falls and the slices' at the fifth, while the gate of
+``lane_valid`` opens at the release. The six ``clk_core`` cycles clear the
+slices' lane output registers before the release, so no word from before the
+reset leaves after it. The sixth covers a fall so close to an edge that the
+first plain stage misses it.
 
 7 Test
 ======
