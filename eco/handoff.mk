@@ -192,11 +192,45 @@ handoff: $(slice_handoff)/MANIFEST.txt $(top_handoff)/MANIFEST.txt
 # Every view must be present and not empty, readable as its format, and
 # listed in its level's manifest under its present hash.  The slice LEF
 # must leave the M6 reserve bands free, so its M6 obstruction comes in
-# several pieces.  Every stamp row of a manifest must say yes.
+# several pieces.  The top LEF must leave the M6 corridors free, so none of
+# its M6 obstructions may reach into one.  Every stamp row of a manifest
+# must say yes.
 handoff_all_views = $(foreach level,scu_slice scu,$(addprefix $(level)/,$(call handoff_views,$(level)) MANIFEST.txt))
+
+# The corridors are taken from the slice abstract and the top's DEF that the
+# views were made from, not from the views under test, so that a spoiled
+# slice LEF or top layout fails on its own view alone.  Each is a pair of
+# heights in nm: the gaps between the abstract's full-width M6 obstructions,
+# placed at the origin of every slice instance.
+handoff_top_def = $(HANDOFF_TOP_DIR)/final.def
+handoff_corridors = \
+  bands=$$(awk '/^  SIZE/ {width = $$2} /^  OBS/ {obs = 1} obs && /^    LAYER/ {layer = $$2} \
+                obs && layer == "M6" && $$1 == "RECT" && $$2 <= 0 && $$4 >= width {print $$3, $$5}' \
+                $(handoff_slice_lef) 2>/dev/null | sort -g | awk 'NR > 1 && $$1 > reach {print reach, $$1} {reach = $$2}'); \
+  corridors=$$(awk -v bands="$$bands" \
+    'BEGIN {count = split(bands, band, /[ \n]/)} /^UNITS DISTANCE MICRONS/ {units = $$4} \
+     /^COMPONENTS/ {on = 1} /^END COMPONENTS/ {on = 0} on {record = record " " $$0} \
+     on && /;/ {if (record ~ / scu_slice / && units > 0 && match(record, /\( *-?[0-9]+ +-?[0-9]+ *\)/)) { \
+       split(substr(record, RSTART + 1, RLENGTH - 2), point, " "); \
+       for (i = 1; i < count; i += 2) \
+         printf "%d %d\n", point[2] * 1000 / units + band[i] * 1000 + 0.5, point[2] * 1000 / units + band[i + 1] * 1000 + 0.5}; \
+       record = ""}' $(handoff_top_def) 2>/dev/null)
+
+# The first M6 obstruction of the top LEF that reaches into a corridor, or a
+# missing obstruction or corridor list.
+handoff_open_corridors = awk -v corridors="$$corridors" \
+  'BEGIN {count = split(corridors, corridor, /[ \n]/)} /^  OBS/ {obs = 1} obs && /^    LAYER/ {layer = $$2} \
+   obs && layer == "M6" && $$1 == "RECT" {pieces++; low = int($$3 * 1000 + 0.5); high = int($$5 * 1000 + 0.5); \
+     for (i = 1; i < count && !found; i += 2) \
+       if (low < corridor[i + 1] && corridor[i] < high) \
+         found = sprintf("M6 obstruction at y %s to %s um covers the corridor at y %.3f to %.3f um", \
+                         $$3, $$5, corridor[i] / 1000, corridor[i + 1] / 1000)} \
+   END {if (count != 32) print "no 16 corridors from $(handoff_slice_lef) and $(handoff_top_def)"; \
+        else if (!pieces) print "no M6 obstruction"; else if (found) print found}'
 
 handoff-check:
 	@status=0; count=0; \
+	$(handoff_corridors); \
 	for view in $(handoff_all_views); do \
 	  file=$(HANDOFF_CHECK_DIR)/$$view; level=$${view%%/*}; name=$${view#*/}; problem=; \
 	  count=$$((count + 1)); \
@@ -208,7 +242,8 @@ handoff-check:
 	    *.lef) \
 	      bands=$$(awk '/^  OBS/ {obs = 1} obs && /^    LAYER/ {layer = $$2} obs && layer == "M6" && /RECT/ {count++} END {print count + 0}' $$file); \
 	      if ! grep -q "^MACRO $$level *$$" $$file || ! grep -q '^END LIBRARY' $$file; then problem="no whole MACRO $$level"; \
-	      elif [ $$level = scu_slice ] && [ $$bands -lt 2 ]; then problem="M6 obstruction in $$bands piece, so the reserve bands are covered"; fi;; \
+	      elif [ $$level = scu_slice ] && [ $$bands -lt 2 ]; then problem="M6 obstruction in $$bands piece, so the reserve bands are covered"; \
+	      elif [ $$level = scu ]; then problem=$$($(handoff_open_corridors) $$file); fi;; \
 	    *.lib) \
 	      library=$${name%.lib}; \
 	      if ! head -1 $$file | grep -q "^library ($$library) {"; then problem="first line is not library ($$library)"; \
@@ -240,7 +275,7 @@ handoff-check:
 # on it, and on nothing else that the unchanged copy passes.  The copies are
 # hard links, so a spoiled view is written as a new file.
 handoff_cases = missing=scu/scu_fast.lib empty=scu_slice/scu_slice.v stream=scu/scu.gds \
-                bands=scu_slice/scu_slice.lef short_lef=scu/scu.lef short_netlist=scu/scu.v \
+                bands=scu_slice/scu_slice.lef corridors=scu/scu.lef short_lef=scu/scu.lef short_netlist=scu/scu.v \
                 short_lib=scu_slice/scu_slice_typical.lib swapped_lib=scu/scu_slow.lib \
                 renamed_cell=scu_slice/scu_slice_slow.lib no_pins=scu/scu_typical.lib \
                 other_spef=scu_slice/scu_slice_fast.spef other_sdc=scu_slice/scu_slice_func.sdc \
@@ -265,6 +300,9 @@ handoff-cases: $(slice_handoff)/MANIFEST.txt $(top_handoff)/MANIFEST.txt
 	    empty)        rm $$file; touch $$file;; \
 	    stream)       rm $$file; cp $$case_dir/scu/scu.lef $$file;; \
 	    bands)        awk '/^    LAYER/ {m6 = ($$2 == "M6")} m6 && /RECT/ && seen++ {next} {print}' $$file > $$file.new;; \
+	    corridors)    awk '/^  SIZE/ {width = $$2; height = $$4} /^    LAYER/ {m6 = ($$2 == "M6")} \
+	                       m6 && /RECT/ {if (!seen++) printf "     RECT  0 0 %s %s ;\n", width, height; next} {print}' \
+	                    $$file > $$file.new;; \
 	    short_*)      head -c $$(( $$(stat -c %s $$file) / 2 )) $$file > $$file.new;; \
 	    swapped_lib)  rm $$file; cp $$case_dir/scu/scu_fast.lib $$file;; \
 	    renamed_cell) sed 's/^\( *cell (\)"scu_slice"/\1"scu_slice_model"/' $$file > $$file.new;; \

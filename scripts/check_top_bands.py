@@ -1,5 +1,5 @@
 # ============================================================================
-# check_top_bands.py  top signal metal in the slice reserve bands
+# check_top_bands.py  top metal in the M6 corridors at the band heights
 # ============================================================================
 #
 # Run inside OpenROAD:
@@ -71,23 +71,25 @@ def find_bands(report, block, slices):
                     f"expected {BAND_COUNT}")
         return []
 
+    # Each band is judged over the whole width of the die, the corridor
+    # through which the tile reaches it from either edge.
     top_covers = {(box.xMin(), box.yMin(), box.xMax(), box.yMax())
                   for box in (obstruction.getBBox() for obstruction in block.getObstructions())
                   if box.getTechLayer() == layer}
+    die = block.getDieArea()
     bands = []
     uncovered = []
     for inst in slices:
-        outline = inst.getBBox()
         origin_y = inst.getLocation()[1]
         for index, (low, high) in enumerate(rows):
-            box = (outline.xMin(), origin_y + low, outline.xMax(), origin_y + high)
+            box = (die.xMin(), origin_y + low, die.xMax(), origin_y + high)
             bands.append((inst.getName(), index, box))
             if box not in top_covers:
                 uncovered.append(f"{inst.getName()} band {index}")
     heights = sorted({microns(block, high - low) for low, high in rows})
     report.item("top_bands.bands", not uncovered,
-                f"{len(bands)} bands of {', '.join(f'{height:.3f}' for height in heights)} um over "
-                f"{len(slices)} slices, "
+                f"{len(bands)} corridors of {', '.join(f'{height:.3f}' for height in heights)} um across "
+                f"the die at the bands of {len(slices)} slices, "
                 + (f"without a top {BAND_LAYER} obstruction: {', '.join(uncovered[:4])}" if uncovered
                    else f"each under a top {BAND_LAYER} obstruction"))
     return bands
@@ -146,30 +148,51 @@ def band_shapes(wire):
     return shapes
 
 
+def special_shapes(net):
+    layer_names = (BAND_LAYER,) + BAND_CUTS
+    shapes = []
+    for swire in net.getSWires():
+        for sbox in swire.getWires():
+            if not sbox.isVia():
+                if sbox.getTechLayer().getName() == BAND_LAYER:
+                    shapes.append(("strap", BAND_LAYER, (sbox.xMin(), sbox.yMin(), sbox.xMax(), sbox.yMax())))
+                continue
+            via = sbox.getTechVia() or sbox.getBlockVia()
+            x, y = sbox.getViaXY()
+            for layer_name, box in via_boxes(via, x, y, layer_names):
+                shapes.append((f"{via.getName()} via", layer_name, box))
+    return shapes
+
+
 def check_metal(report, block, bands):
-    nets = [net for net in block.getNets()
-            if net.getSigType() not in ("POWER", "GROUND") and net.getWire() is not None]
-    report.item("top_bands.routed", bool(nets),
-                f"{len(nets)} signal nets with routed wires" if nets else "no routed signal nets to judge")
-    if not bands or not nets:
-        report.item("top_bands.metal", False, "no bands or no routed nets, so nothing was judged")
+    signal_nets = [net for net in block.getNets()
+                   if net.getSigType() not in ("POWER", "GROUND") and net.getWire() is not None]
+    supply_nets = [net for net in block.getNets()
+                   if net.getSigType() in ("POWER", "GROUND") and net.getSWires()]
+    report.item("top_bands.routed", bool(signal_nets) and bool(supply_nets),
+                f"{len(signal_nets)} signal nets with routed wires, {len(supply_nets)} supply nets with straps")
+    if not bands or not signal_nets or not supply_nets:
+        report.item("top_bands.metal", False, "no bands, no routed nets or no straps, so nothing was judged")
         return
 
     found = []
     judged = 0
-    for net in nets:
-        for kind, layer_name, box in band_shapes(net.getWire()):
+    for net in block.getNets():
+        shapes = special_shapes(net)
+        if net.getWire() is not None:
+            shapes += band_shapes(net.getWire())
+        for kind, layer_name, box in shapes:
             judged += 1
             for slice_name, index, band in bands:
                 if overlaps(box, band):
                     found.append((net.getName().replace("\\", ""), kind, layer_name, box, slice_name, index))
     names = sorted({entry[0] for entry in found})
     report.item("top_bands.metal", not found,
-                f"{len(found)} shapes of {len(names)} nets in a band: {', '.join(names[:6])}"
+                f"{len(found)} shapes of {len(names)} nets in a corridor: {', '.join(names[:6])}"
                 + (" ..." if len(names) > 6 else "") if found
-                else f"none of {judged} {BAND_LAYER}, {' and '.join(BAND_CUTS)} shapes lies in a band")
+                else f"none of {judged} {BAND_LAYER}, {' and '.join(BAND_CUTS)} shapes lies in a corridor")
     for name, kind, layer_name, box, slice_name, index in sorted(found):
-        print(f"      {name:<24} {layer_name:<3} {kind:<12} {box_text(block, box)}  band {index} of {slice_name}")
+        print(f"      {name:<24} {layer_name:<3} {kind:<12} {box_text(block, box)}  at band {index} of {slice_name}")
 
 
 def main():

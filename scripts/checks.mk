@@ -165,7 +165,8 @@ check-top-bands:
 # and under no item that passes without it.  Where the item already fails
 # without the fault, the case's own net, planted_<case>, must be listed.  A
 # database that does not exist must be refused as well.
-top_band_cases = wire_in_band=top_bands.metal via_in_band=top_bands.metal band_unblocked=top_bands.bands
+top_band_cases = wire_in_band=top_bands.metal via_in_band=top_bands.metal band_unblocked=top_bands.bands \
+                 strap_in_corridor=top_bands.metal
 
 check-top-bands-cases:
 	@rm -rf $(CHECKS_DIR)/top_bands_cases

@@ -100,7 +100,54 @@ set lib_file $out_dir/${level}_$corner.lib
 write_timing_model -library_name ${level}_$corner -cell_name $level $lib_file
 puts "handoff: $lib_file"
 
+# The writer gives one rectangle a layer.  The M6 rectangle is replaced by
+# the zones between the floorplan's M6 corridors, which cross the die at the
+# heights of the slices' reserve bands, so that the tile reaches every band
+# on M6 from either edge.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out_dir/$level.lef
-  puts "handoff: $out_dir/$level.lef"
+  set lef_file $out_dir/$level.lef
+  write_abstract_lef -bloat_occupied_layers $lef_file.full
+
+  set block     [ord::get_db_block]
+  set die       [$block getDieArea]
+  set m6        [[$block getTech] findLayer M6]
+  set micron    [expr {double([$block getDbUnitsPerMicron])}]
+  set slices    [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] scu_slice]
+  set corridors {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $m6 && [$box xMin] == [$die xMin] && [$box xMax] == [$die xMax]} {
+      lappend corridors [list [$box yMin] [$box yMax]]
+    }
+  }
+  if {[llength $corridors] != 4 * [llength $slices]} {
+    error "[llength $corridors] M6 corridors across the die, expected four a slice"
+  }
+
+  set edges [list [$die yMin]]
+  foreach corridor [lsort -integer -index 0 $corridors] {
+    lappend edges {*}$corridor
+  }
+  lappend edges [$die yMax]
+  set rects {}
+  foreach {low high} $edges {
+    if {$high <= $low} {
+      error "M6 corridors meet or overlap at y [expr {$low / $micron}] um"
+    }
+    lappend rects [format "     RECT  %.3f %.3f %.3f %.3f ;" \
+      [expr {[$die xMin] / $micron}] [expr {$low / $micron}] [expr {[$die xMax] / $micron}] [expr {$high / $micron}]]
+  }
+
+  set reader [open $lef_file.full]
+  set text   [read $reader]
+  close $reader
+  set pattern {(\n    LAYER M6 ;\n)(     RECT [^\n]*\n)}
+  if {[regsub $pattern $text "\\1[join $rects \n]\n" text] != 1} {
+    error "no single M6 obstruction in the abstract LEF"
+  }
+  set writer [open $lef_file w]
+  puts -nonewline $writer $text
+  close $writer
+  file delete $lef_file.full
+  puts "handoff: $lef_file with [llength $rects] M6 obstructions around [llength $corridors] corridors"
 }

@@ -203,7 +203,9 @@ tapcell -distance $tap_distance \
 create_blockage -region [list [um $column_west] [um [$core yMin]] [um $column_east] [um [$core yMax]]]
 
 # The reserve bands over each slice are the gaps in its abstract's M6
-# obstructions, and the top leaves them to the tile as well.
+# obstructions.  The top keeps M6 free at their heights across the whole
+# die, so that the tile reaches every band on M6 from the west or the east
+# edge.
 set m6 [[$block getTech] findLayer $band_layer]
 set covers {}
 foreach obstruction [$slice_master getObstructions] {
@@ -218,12 +220,13 @@ foreach inst $slices {
     set low  [expr {$origin_y + [lindex $covers [expr {$index - 1}] 1]}]
     set high [expr {$origin_y + [lindex $covers $index 0]}]
     create_obstruction -layer $band_layer \
-      -region [list [um [[$inst getBBox] xMin]] [um $low] [um [[$inst getBBox] xMax]] [um $high]]
+      -region [list [um [$die xMin]] [um $low] [um [$die xMax]] [um $high]]
   }
 }
 if {[llength $covers] != 5} {
   error "the slice abstract has [llength $covers] M6 obstructions, not the five around four bands"
 }
+puts "floorplan: [expr {[llength $slices] * ([llength $covers] - 1)}] M6 corridors across the die"
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -66,7 +66,10 @@ set west_pairs [expr {int(([um $column_west] - $core_left - $m5_pair) / $m5_pitc
 set east_start [expr {([um $column_east] + $core_right - $m5_pair) / 2 - $core_left}]
 
 # pdngen has no strap extent, so a keep-out over the slice column stops the
-# M6 straps for the length of the run and is removed after it.
+# M6 straps for the length of the run and is removed after it.  The
+# floorplan's M6 corridors at the band heights stay and keep the straps of
+# the west strip and the east band out of them, while the M5 and M7 straps
+# cross them without vias, since no M5 to M7 connection is made.
 set m6 [[$block getTech] findLayer M6]
 set column_keepout [odb::dbObstruction_create $block $m6 $column_west [$core yMin] $column_east [$core yMax]]
 
@@ -112,7 +115,7 @@ odb::dbObstruction_destroy $column_keepout
 # Checks
 # ----------------------------------------------------------------------------
 
-# Every macro must take supply vias, and no top M6 may enter a reserve band.
+# Every macro must take supply vias.
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -133,23 +136,73 @@ foreach inst [$block getInsts] {
   puts "pdn: [$inst getName] takes $vias VDD vias"
 }
 
-set m6 [[$block getTech] findLayer $band_layer]
+# No top metal on M6, V5 or V6 may enter a corridor: no strap, via or pin.
+# Signal nets are routed later and judged on the routed top by make
+# check-top-bands, so a routed signal net here stops the run.
+set die         [$block getDieArea]
+set band_layers [lmap name [list $band_layer V5 V6] {[$block getTech] findLayer $name}]
+set corridors   {}
 foreach obstruction [$block getObstructions] {
-  set band [$obstruction getBBox]
-  if {[$band getTechLayer] ne $m6} {
-    continue
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] eq $m6 && [$box xMin] == [$die xMin] && [$box xMax] == [$die xMax]} {
+    lappend corridors [list [$box yMin] [$box yMax]]
   }
-  foreach net_name {VDD VSS} {
-    foreach swire [[$block findNet $net_name] getSWires] {
-      foreach box [$swire getWires] {
-        if {![$box isVia] && [$box getTechLayer] eq $m6
-            && [$box xMin] < [$band xMax] && [$band xMin] < [$box xMax]
-            && [$box yMin] < [$band yMax] && [$band yMin] < [$box yMax]} {
-          error "$net_name M6 at y [um [$box yMin]] lies in a reserve band"
+}
+if {[llength $corridors] != 4 * [llength $slices]} {
+  error "[llength $corridors] M6 corridors across the die, expected four a slice"
+}
+
+proc stop_in_corridor {corridors owner layer x_low y_low x_high y_high} {
+  foreach corridor $corridors {
+    lassign $corridor low high
+    if {$y_low < $high && $low < $y_high} {
+      error [format "%s %s at %.3f %.3f %.3f %.3f um lies in the M6 corridor at y %.3f um" \
+        $owner [$layer getName] [um $x_low] [um $y_low] [um $x_high] [um $y_high] [um $low]]
+    }
+  }
+}
+
+set judged 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    error "signal net [$net getName] is routed before placement"
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        if {[$box getTechLayer] in $band_layers} {
+          stop_in_corridor $corridors [$net getName] [$box getTechLayer] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+          incr judged
+        }
+        continue
+      }
+      set via [$box getTechVia]
+      if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+      }
+      lassign [$box getViaXY] x y
+      foreach shape [$via getBoxes] {
+        if {[$shape getTechLayer] in $band_layers} {
+          stop_in_corridor $corridors "[$net getName] via" [$shape getTechLayer] \
+            [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin]}] [expr {$x + [$shape xMax]}] [expr {$y + [$shape yMax]}]
+          incr judged
         }
       }
     }
   }
 }
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getTechLayer] in $band_layers} {
+        stop_in_corridor $corridors "pin [$bterm getName]" [$box getTechLayer] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        incr judged
+      }
+    }
+  }
+}
+puts "pdn: none of $judged top M6, V5 and V6 shapes lies in one of [llength $corridors] M6 corridors"
 
 write_db $top_dir/pdn.odb

@@ -6,7 +6,9 @@
 # must reject it under the item named here.
 #   wire_in_band      top_bands.metal   M6 wire of net planted_wire_in_band across band 1 of u_slice1
 #   via_in_band       top_bands.metal   VIA56 of net planted_via_in_band inside band 1 of u_slice1
-#   band_unblocked    top_bands.bands   top M6 obstructions over u_slice1 removed
+#   band_unblocked    top_bands.bands   top M6 corridors at the bands of u_slice1 removed
+#   strap_in_corridor top_bands.metal   M6 strap of supply net planted_strap_in_corridor
+#                                       across the west strip at band 1 of u_slice1
 #
 #   openroad -no_init -exit -python tests/cases/top_band_faults.py \
 #     --case NAME --top TOP.odb --out DIR
@@ -17,7 +19,7 @@ import shutil
 
 import odb
 
-CASES = ("wire_in_band", "via_in_band", "band_unblocked")
+CASES = ("wire_in_band", "via_in_band", "band_unblocked", "strap_in_corridor")
 SLICE = "u_slice1"
 BAND = 1
 
@@ -35,9 +37,10 @@ def um(block, value):
 
 def slice_covers(block, inst, layer):
     outline = inst.getBBox()
+    die = block.getDieArea()
     covers = [obstruction for obstruction in block.getObstructions()
               if obstruction.getBBox().getTechLayer() == layer
-              and obstruction.getBBox().xMin() == outline.xMin()
+              and obstruction.getBBox().xMin() == die.xMin() and obstruction.getBBox().xMax() == die.xMax()
               and outline.yMin() <= obstruction.getBBox().yMin() < outline.yMax()]
     return sorted(covers, key=lambda obstruction: obstruction.getBBox().yMin())
 
@@ -91,6 +94,14 @@ def main():
     elif args.case == "band_unblocked":
         for obstruction in covers:
             odb.dbObstruction.destroy(obstruction)
+
+    elif args.case == "strap_in_corridor":
+        net = odb.dbNet_create(block, "planted_strap_in_corridor")
+        net.setSigType("POWER")
+        net.setSpecial()
+        half = m6.getWidth() // 2
+        odb.dbSBox_create(odb.dbSWire_create(net, "ROUTED"), m6, um(block, 5.0), track - half,
+                          um(block, 25.0), track + half, "STRIPE")
 
     odb.write_db(db, os.path.join(args.out, "scu.odb"))
 
