@@ -282,6 +282,10 @@ handoff_cases = missing=scu/scu_fast.lib empty=scu_slice/scu_slice.v stream=scu/
                 edited=scu/scu_shift.sdc unnamed=scu_slice/MANIFEST.txt
 handoff_case_dir = $(HANDOFF_DIR)/cases
 
+# These cases leave a view that reads well, so only its hash in the manifest
+# can catch them.  Every other case must be caught by the check of content.
+handoff_hash_cases = other_spef other_sdc edited
+
 handoff-cases: $(slice_handoff)/MANIFEST.txt $(top_handoff)/MANIFEST.txt
 	@rm -rf $(handoff_case_dir)
 	@mkdir -p $(handoff_case_dir)/baseline
@@ -319,6 +323,8 @@ handoff-cases: $(slice_handoff)/MANIFEST.txt $(top_handoff)/MANIFEST.txt
 	  new=$$(grep '^FAIL' $$check | grep -vxFf $(handoff_case_dir)/baseline.fails); \
 	  if [ "$$(echo "$$new" | grep -c .)" -ne 1 ] || ! echo "$$new" | grep -q "^FAIL  $$view: "; then \
 	    echo "$$case: rejected, but not on $$view alone"; status=1; continue; fi; \
+	  if ! echo " $(handoff_hash_cases) " | grep -q " $$case " && echo "$$new" | grep -q 'not in the manifest under its hash'; then \
+	    echo "$$case: rejected by the manifest hash alone, so the check of the content missed"; status=1; continue; fi; \
 	  echo "$$case: rejected, $$new"; \
 	done; \
 	exit $$status
