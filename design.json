@@ -70,13 +70,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=rotate +seed=2",
+      "+test=rotate,backtoback,random_rate +seed=2",
       "+test=mapburst +seed=3",
       "+test=lanes +seed=4",
       "+test=reuse +seed=5",
       "+test=core_reset +seed=6",
       "+test=reg_reset +seed=7",
-      "+test=min_reset +seed=8",
+      "+test=min_reset,reg_abort +seed=8",
       "+test=illegal +seed=9",
       "+test=registers +seed=10",
       "+test=edges +seed=11",

@@ -354,7 +354,7 @@ access is ended with one ``reg_ack``, with ``reg_rdata`` at 0, and
 ``REG_STATUS.ABORT`` is set. The access is never performed again. An access
 that is requested while the ``clk_core`` logic is in reset waits until it has
 left reset and is then performed. An access requested less than four
-``clk_core`` cycles and two ``clk_reg`` cycles after ``rst_core_n`` falls may
+``clk_core`` cycles plus two ``clk_reg`` cycles after ``rst_core_n`` falls may
 instead be ended as an abort.
 
 8.3 Reset of clk_reg

@@ -22,6 +22,8 @@
    real    core_fall_time      = -1000.0;
    real    last_core_edge_time = -1.0;
    real    last_reg_edge_time  = -1.0;
+   longint desc_first_edge     = -1;
+   longint desc_last_edge      = -1;
 
    bit           held      [SLICES];
    logic [7:0]   held_mask [SLICES];
@@ -154,6 +156,9 @@
             model_descriptor(bus.desc_data);
             void'(desc_queue.pop_front());
             desc_taken = 1'b1;
+            if (desc_first_edge < 0)
+               desc_first_edge = edge_count;
+            desc_last_edge = edge_count;
          end
 
          for (int s = 0; s < SLICES; s++) begin
@@ -427,10 +432,12 @@
 
    // One four-phase access. An access that meets a clk_core reset is not
    // judged here (its outcome is open until the caller reads back), and one
-   // cut by a clk_reg reset returns with acked at 0.
+   // cut by a clk_reg reset returns with acked at 0. With raise_now the
+   // request rises at once, for a caller placed just after the edge at which
+   // the previous reg_ack was seen low.
    task reg_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
                    output logic [31:0] rdata, output bit acked, input bit idle = 1'b0,
-                   input bit hold_on_reset = 1'b0);
+                   input bit hold_on_reset = 1'b0, input bit raise_now = 1'b0);
       longint snap_lo [6];
       longint snap_hi [6];
       int     core_epoch_start;
@@ -441,8 +448,10 @@
       longint req_edge;
       real    now;
 
-      @(posedge bus.clk_reg);
-      #(reg_drive);
+      if (!raise_now) begin
+         @(posedge bus.clk_reg);
+         #(reg_drive);
+      end
       while (bus.rst_reg_n !== 1'b1) begin
          @(posedge bus.clk_reg);
          #(reg_drive);

@@ -182,6 +182,9 @@
    longint chunk_pairs_total = 0;
    longint slice_pairs [SLICES] = '{0, 0, 0, 0};
    longint reads_checked = 0;
+   longint slice_words     [SLICES] = '{0, 0, 0, 0};
+   longint slice_word_edge [SLICES] = '{0, 0, 0, 0};
+   longint slice_gap       [SLICES] = '{0, 0, 0, 0};
    int     core_epoch      = 0;
    int     reg_epoch       = 0;
 
@@ -480,6 +483,10 @@
       cnt_hi[CNT_LANES] += n;
       words_seen++;
       last_word_edge = edge_count;
+      if (slice_words[s] > 0 && edge_count - slice_word_edge[s] > slice_gap[s])
+         slice_gap[s] = edge_count - slice_word_edge[s];
+      slice_words[s]++;
+      slice_word_edge[s] = edge_count;
       last_word_time = $realtime;
       if (mask != 8'((16'd1 << n) - 16'd1))
          fail($sformatf("slice %0d valid lanes %08b are not the lowest ones", s, mask));
@@ -520,6 +527,15 @@
                         head.chunk, word_text(head.alt[0]), word_text(seen)));
          void'(expected[s].pop_front());
          return;
+      end
+   endfunction
+
+   // Words and the longest distance in edges between two words of a slice
+   function void slice_words_clear();
+      for (int s = 0; s < SLICES; s++) begin
+         slice_words[s]     = 0;
+         slice_word_edge[s] = 0;
+         slice_gap[s]       = 0;
       end
    endfunction
 

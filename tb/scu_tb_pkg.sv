@@ -35,8 +35,17 @@ package scu_tb_pkg;
          this.out = out;
       endfunction
 
+      // One run may chain several tests (+test=rotate,backtoback), because
+      // sign-off takes at most twelve runs.
       task run();
+         string tests [$];
+         int    from = 0;
          void'($value$plusargs("test=%s", test_name));
+         for (int i = 0; i <= test_name.len(); i++)
+            if (i == test_name.len() || test_name[i] == ",") begin
+               tests.push_back(test_name.substr(from, i - 1));
+               from = i + 1;
+            end
          void'($value$plusargs("seed=%d", seed));
          void'($value$plusargs("period_ns=%f", core_period));
          core_drive = core_period / 8.0;
@@ -50,21 +59,25 @@ package scu_tb_pkg;
             port_driver();
          join_none
          start_up();
-         case (test_name)
-            "workload":    test_workload();
-            "rotate":      test_rotate();
-            "mapburst":    test_mapburst();
-            "lanes":       test_lanes();
-            "reuse":       test_reuse();
-            "core_reset":  test_core_reset();
-            "reg_reset":   test_reg_reset();
-            "min_reset":   test_min_reset();
-            "illegal":     test_illegal();
-            "registers":   test_registers();
-            "edges":       test_edges();
-            "random":      test_random();
-            default:       fail($sformatf("unknown test %s", test_name));
-         endcase
+         foreach (tests[i])
+            case (tests[i])
+               "workload":    test_workload();
+               "rotate":      test_rotate();
+               "mapburst":    test_mapburst();
+               "lanes":       test_lanes();
+               "reuse":       test_reuse();
+               "core_reset":  test_core_reset();
+               "reg_reset":   test_reg_reset();
+               "min_reset":   test_min_reset();
+               "illegal":     test_illegal();
+               "registers":   test_registers();
+               "edges":       test_edges();
+               "random":      test_random();
+               "reg_abort":   test_reg_abort();
+               "backtoback":  test_backtoback();
+               "random_rate": test_random_rate();
+               default:       fail($sformatf("unknown test %s", tests[i]));
+            endcase
          finish_run();
       endtask
 

@@ -1322,3 +1322,408 @@
       drain(8000);
       check_counters_idle();
    endtask
+
+   // =========================================================================
+   // reg_abort, clk_core reset around the rise of reg_req
+   // =========================================================================
+
+   // A write of CONTROL.HOLD with rst_core_n falling from 3 ns before to 3 ns
+   // after the rise of reg_req. Start 0 raises the request 0.4 ns after the
+   // edge at which the previous reg_ack is seen low, start 1 makes it the
+   // first access after a clk_reg reset, and start 2 the first after both
+   // resets. A reset that falls first takes the request's place after the
+   // edge, and the request follows it. The specification sets no time by
+   // which the reset is seen in the clk_reg domain, so an access whose
+   // reg_ack has not risen by the fall of rst_core_n is taken as not
+   // acknowledged and must end as an abort. A request raised just after the
+   // fall may end either way.
+   //
+   // The counts start at their declaration. Verilator carries a constant
+   // that is set in the task before a loop holding a fork past that loop,
+   // so a count cleared there reads 0 after it.
+   int abort_count = 0;
+   int abort_cases = 0;
+
+   task test_reg_abort();
+      real min_length = 4.0 * (REG_PERIOD > core_period ? REG_PERIOD : core_period) + 0.05;
+      watchdog_ns = $realtime + 200000.0;
+
+      for (int start = 0; start < 3; start++)
+         for (int step = -60; step <= 60; step++) begin
+            real         offset   = 0.05 * step;
+            real         rise_time;
+            real         fall_time;
+            real         ack_time;
+            longint      rises;
+            bit          ack_at_fall;
+            logic [31:0] rdata;
+            logic [31:0] status;
+            logic [31:0] control;
+            bit          acked;
+
+            // Lead-in, ending just after a clk_reg edge
+            if (start == 0) begin
+               register_write(ADDR_REG_STATUS, 32'd1);
+               register_expect(ADDR_REG_STATUS, 32'd0, "REG_STATUS after the clear of ABORT");
+               register_write(ADDR_REG_STATUS, 32'd1);
+               #(0.4);
+            end
+            else begin
+               cycles(20);
+               if (start == 1)
+                  reg_reset_pulse(min_length);
+               else
+                  fork
+                     core_reset_pulse(min_length);
+                     begin
+                        #(2.4);
+                        reg_reset_pulse(min_length);
+                     end
+                  join
+               repeat (4)
+                  @(posedge bus.clk_reg);
+               #(reg_drive);
+            end
+
+            // The access and the reset
+            fork
+               begin
+                  if (offset < 0.0)
+                     #(-offset);
+                  rise_time = $realtime;
+                  reg_access(1'b1, ADDR_CONTROL, 32'd1, rdata, acked, 1'b0, 1'b0, 1'b1);
+               end
+               begin
+                  if (offset > 0.0)
+                     #(offset);
+                  core_reset_pulse(min_length);
+               end
+            join
+            fall_time   = core_fall_time;
+            ack_time    = last_ack_time;
+            ack_at_fall = acked && ack_time <= fall_time;
+
+            // No second reg_ack while the request stays low, long enough
+            // for the access to be carried to clk_core again after the reset
+            rises = ack_rises;
+            repeat (24)
+               @(posedge bus.clk_reg);
+            if (ack_rises != rises)
+               fail($sformatf("reg_abort start %0d offset %0.2f ns: reg_ack rose again after the access had ended",
+                              start, offset));
+
+            ctrl_expect  = 2;
+            abort_expect = 2;
+            register_read(ADDR_REG_STATUS, status);
+            register_read(ADDR_CONTROL, control);
+            $display("reg_abort: start %0d offset %0.2f ns, reset %0.3f ns after reg_req: acked %0d, reg_ack %0.1f ns after the reset, REG_STATUS %08h CONTROL %08h",
+                     start, offset, fall_time - rise_time, acked, ack_time - fall_time, status, control);
+            abort_cases++;
+            if (!acked)
+               fail($sformatf("reg_abort start %0d offset %0.2f ns: the access got no reg_ack", start, offset));
+            if (fall_time < rise_time) begin
+               if (!(status[0] == 1'b1 && control == 32'd0) && !(status[0] == 1'b0 && control == 32'd1))
+                  fail($sformatf("reg_abort start %0d offset %0.2f ns: REG_STATUS %08h with CONTROL %08h, neither performed nor aborted",
+                                 start, offset, status, control));
+            end
+            else begin
+               if (!ack_at_fall && status[0] != 1'b1)
+                  fail($sformatf("reg_abort start %0d offset %0.2f ns: reg_ack had not risen when rst_core_n fell, but REG_STATUS.ABORT is 0 (reg_ack %0.1f ns after the reset)",
+                                 start, offset, ack_time - fall_time));
+               if (control != 32'd0)
+                  fail($sformatf("reg_abort start %0d offset %0.2f ns: CONTROL %08h after the reset, the cut write was performed",
+                                 start, offset, control));
+            end
+            if (status[0])
+               abort_count++;
+
+            // Clean state for the next case
+            if (control != 32'd0)
+               register_write(ADDR_CONTROL, 32'd0);
+            ctrl_expect  = 0;
+            abort_expect = int'(status[0]);
+            if (start != 0 && status[0])
+               register_write(ADDR_REG_STATUS, 32'd1);
+         end
+      $display("reg_abort: %0d of %0d accesses ended as an abort", abort_count, abort_cases);
+
+      // Requests raised after rst_core_n falls. Up to four clk_core cycles
+      // and two clk_reg cycles after the fall (taken as their sum) the access
+      // may end as an abort or be performed after the reset. A later one
+      // waits and is performed. Steps 0 to 24 raise the request 0.3 to
+      // 24.3 ns into a reset of 40 ns. Steps 25 to 84 let the reset fall 0.5
+      // to 15.25 ns after the previous reg_ack rises, and raise the request
+      // 0.4 ns after that reg_ack is seen low.
+      for (int step = 0; step <= 84; step++) begin
+         real         delay  = 0.3 + 1.0 * step;
+         real         window = 4.0 * core_period + 2.0 * REG_PERIOD;
+         real         lead   = REG_PERIOD * (1 + $rtoi(delay / REG_PERIOD)) + reg_drive;
+         real         fall_time;
+         real         rise_time;
+         real         ack_time;
+         longint      rises;
+         logic [31:0] rdata;
+         logic [31:0] status;
+         logic [31:0] control;
+         bit          acked;
+         bit          performed;
+         bit          aborted;
+
+         cycles(20);
+         if (step <= 24) begin
+            @(posedge bus.clk_reg);
+            fork
+               begin
+                  #(lead - delay);
+                  core_reset_pulse(40.0);
+               end
+               begin
+                  #(lead);
+                  rise_time = $realtime;
+                  reg_access(1'b1, ADDR_CONTROL, 32'd1, rdata, acked, 1'b0, 1'b0, 1'b1);
+               end
+            join
+         end
+         else begin
+            delay = 0.5 + 0.25 * (step - 25);
+            fork
+               begin
+                  register_write(ADDR_REG_STATUS, 32'd1);
+                  #(0.4);
+                  rise_time = $realtime;
+                  reg_access(1'b1, ADDR_CONTROL, 32'd1, rdata, acked, 1'b0, 1'b0, 1'b1);
+               end
+               begin
+                  @(posedge out.reg_ack);
+                  #(delay);
+                  core_reset_pulse(min_length);
+               end
+            join
+         end
+         fall_time = core_fall_time;
+         ack_time  = last_ack_time;
+         rises     = ack_rises;
+         repeat (24)
+            @(posedge bus.clk_reg);
+         if (ack_rises != rises)
+            fail($sformatf("reg_abort request %0.1f ns after the fall of rst_core_n: reg_ack rose again after the access had ended",
+                           rise_time - fall_time));
+
+         ctrl_expect  = 2;
+         abort_expect = 2;
+         register_read(ADDR_REG_STATUS, status);
+         register_read(ADDR_CONTROL, control);
+         $display("reg_abort: request %0.3f ns after the fall of rst_core_n: acked %0d, reg_ack %0.1f ns after the fall, REG_STATUS %08h CONTROL %08h",
+                  rise_time - fall_time, acked, ack_time - fall_time, status, control);
+         performed = control == 32'd1 && status[0] == 1'b0;
+         aborted   = control == 32'd0 && status[0] == 1'b1;
+         if (!acked)
+            fail($sformatf("reg_abort request %0.1f ns after the fall of rst_core_n: the access got no reg_ack",
+                           rise_time - fall_time));
+         if (rise_time - fall_time < window && !performed && !aborted)
+            fail($sformatf("reg_abort request %0.1f ns after the fall of rst_core_n: REG_STATUS %08h with CONTROL %08h, neither performed nor aborted",
+                           rise_time - fall_time, status, control));
+         if (rise_time - fall_time >= window && !performed)
+            fail($sformatf("reg_abort request %0.1f ns after the fall of rst_core_n: REG_STATUS %08h with CONTROL %08h, the access was not performed after the reset",
+                           rise_time - fall_time, status, control));
+
+         if (control != 32'd0)
+            register_write(ADDR_CONTROL, 32'd0);
+         ctrl_expect  = 0;
+         abort_expect = int'(status[0]);
+         if (status[0])
+            register_write(ADDR_REG_STATUS, 32'd1);
+      end
+   endtask
+
+   // =========================================================================
+   // backtoback, a descriptor offered at every edge
+   // =========================================================================
+
+   // Fibers A k and B k share one first-level map with per_class chunks in
+   // every class. Equal chunk maps give every chunk pair one word of all its
+   // values, window maps a few matches.
+   function void load_twin_fibers(int k, int base, int per_class, bit equal_maps);
+      logic [127:0] map  = '0;
+      int           rank [4] = '{0, 0, 0, 0};
+      for (int op = 0; op < 2; op++)
+         fiber_place(op, k, base, per_class);
+      for (int s = 0; s < 4; s++)
+         for (int placed = 0; placed < per_class; ) begin
+            int c = 4 * int'(rnd() % 32) + s;
+            if (!map[c]) begin
+               map[c] = 1'b1;
+               placed++;
+            end
+         end
+      for (int c = 0; c < 128; c++)
+         if (map[c]) begin
+            int          s    = c % 4;
+            int          slot = (base + rank[s]) % 256;
+            logic [31:0] a_bits;
+            logic [31:0] b_bits;
+            if (equal_maps) begin
+               a_bits = chunk_bits(0, s, slot, c, CM_RANDOM, 1, 8);
+               b_bits = a_bits;
+            end
+            else begin
+               a_bits = chunk_bits(0, s, slot, c, CM_WINDOW, 2, 6);
+               b_bits = chunk_bits(1, s, slot, c, CM_WINDOW, 2, 6);
+            end
+            push_slot(0, s, slot, a_bits);
+            push_slot(1, s, slot, b_bits);
+            rank[s]++;
+         end
+      for (int op = 0; op < 2; op++) begin
+         fib_map[op][k] = map;
+         push_map_beat(fib_pair[op][k], map_beat_data(map, fib_half[op][k]));
+         fib_mapped[op][k] = 1'b1;
+         fib_ready[op][k]  = fills_pushed;
+      end
+   endfunction
+
+   bit     ready_watch    = 1'b0;
+   longint ready_low      = 0;
+   longint ready_low_edge = -1;
+
+   task watch_desc_ready();
+      while (ready_watch) begin
+         @(posedge bus.clk_core);
+         if (ready_watch && out.desc_ready !== 1'b1) begin
+            if (ready_low == 0)
+               ready_low_edge = edge_count;
+            ready_low++;
+         end
+      end
+   endtask
+
+   // Descriptors over twin fibers first to last, all queued at once with no
+   // fill traffic, so the port offers one at every edge while desc_ready is
+   // 1. The rate runs from the first transfer to the last lane word.
+   task offer_back_to_back(int count, int first, int last, bit watch, output int rate);
+      longint pairs_before = chunk_pairs_total;
+      wait_fills(4000);
+      cycles(8);
+      slice_words_clear();
+      desc_first_edge = -1;
+      ready_low       = 0;
+      ready_watch     = watch;
+      if (watch)
+         fork
+            watch_desc_ready();
+         join_none
+      for (int i = 0; i < count; i++) begin
+         int k = range(first, last);
+         push_desc(k, k, int'(rnd() % 8192), int'(rnd() % 16));
+      end
+      wait_descs(8000);
+      wait_words(8000);
+      ready_watch = 1'b0;
+      rate = rate_per_kcycle(chunk_pairs_total - pairs_before, desc_first_edge, last_word_edge);
+      drain(8000);
+   endtask
+
+   task test_backtoback();
+      int rate;
+      int rates [3];
+      int per_class [3] = '{2, 4, 8};
+      watchdog_ns = $realtime + 60000.0;
+      drain(8000);
+
+      // One fiber pair, eight chunk pairs of one word each per slice and
+      // descriptor, 56 descriptors from an idle block
+      load_twin_fibers(0, 0, 8, 1'b1);
+      offer_back_to_back(56, 0, 0, 1'b1, rate);
+      $display("backtoback: 56 descriptors taken at edges %0d to %0d, desc_ready low at %0d edges",
+               desc_first_edge, desc_last_edge, ready_low);
+      if (ready_low != 0)
+         fail($sformatf("desc_ready low at %0d edges from edge %0d, with at most 56 descriptors queued",
+                        ready_low, ready_low_edge));
+      if (desc_last_edge - desc_first_edge != 55)
+         fail($sformatf("56 descriptors offered back to back took %0d edges", desc_last_edge - desc_first_edge + 1));
+      for (int s = 0; s < SLICES; s++) begin
+         $display("backtoback: slice %0d showed %0d words, longest distance between two %0d edges",
+                  s, slice_words[s], slice_gap[s]);
+         if (slice_words[s] != 448)
+            fail($sformatf("slice %0d showed %0d words, 448 expected", s, slice_words[s]));
+         if (slice_gap[s] > 2)
+            fail($sformatf("slice %0d went %0d edges between two words while it had work queued",
+                           s, slice_gap[s]));
+      end
+      check_counters_idle();
+
+      // Rates over four twin pairs with 8, 16 and 32 matching chunks
+      for (int i = 0; i < 3; i++) begin
+         for (int k = 1; k <= 4; k++)
+            load_twin_fibers(k, 8 + 8 * (k - 1), per_class[i], 1'b0);
+         offer_back_to_back(300, 1, 4, 1'b0, rates[i]);
+         $display("backtoback: 300 descriptors of %0d matching chunks taken over %0d edges, %0d chunk pairs per 1,000 cycles",
+                  4 * per_class[i], desc_last_edge - desc_first_edge + 1, rates[i]);
+      end
+      check_counters_idle();
+      $display("FIGURE backtoback_8_chunk_pairs_per_kcycle %0d", rates[0]);
+      $display("FIGURE backtoback_16_chunk_pairs_per_kcycle %0d", rates[1]);
+      $display("FIGURE backtoback_chunk_pairs_per_kcycle %0d", rates[2]);
+      if (rates[2] < 3800)
+         fail($sformatf("back-to-back rate %0d chunk pairs per 1,000 cycles with 32 matching chunks, at least 3,800 required",
+                        rates[2]));
+   endtask
+
+   // =========================================================================
+   // random_rate, sustained rate on random fiber pairs
+   // =========================================================================
+
+   // Twelve fibers per operand, each chunk non-empty with probability one
+   // half. A class that would need more than its 21 slots is drawn again.
+   task test_random_rate();
+      longint start_edge;
+      real    start_time;
+      longint pairs_before = chunk_pairs_total;
+      longint words_before;
+      longint slice_before [SLICES];
+      longint busiest = 0;
+      longint pairs;
+      int     none [4] = '{-1, -1, -1, -1};
+      int     rate;
+      watchdog_ns = $realtime + 40000.0;
+      drain(8000);
+      foreach (slice_before[s])
+         slice_before[s] = slice_pairs[s];
+      words_before = words_seen;
+      register_write(ADDR_CONTROL, 32'd1);
+
+      for (int op = 0; op < 2; op++)
+         for (int k = 0; k < 12; k++) begin
+            int count [4];
+            foreach (count[s]) begin
+               count[s] = 32;
+               while (count[s] > 21) begin
+                  count[s] = 0;
+                  repeat (32)
+                     count[s] += chance(50);
+               end
+            end
+            fiber_place(op, k, 21 * k, 21);
+            fiber_fill(op, k, none, count, CM_WINDOW, 1, 8);
+         end
+      repeat (250)
+         push_random_desc(0, 11, 0, 11);
+      wait_fills(6000);
+      wait_descs(1000);
+      if (words_seen != words_before)
+         fail("lane words while CONTROL.HOLD was 1");
+
+      // Measured window
+      release_hold(start_edge, start_time);
+      drain(8000);
+      check_counters_idle();
+      pairs = chunk_pairs_total - pairs_before;
+      foreach (slice_before[s])
+         if (slice_pairs[s] - slice_before[s] > busiest)
+            busiest = slice_pairs[s] - slice_before[s];
+      rate = rate_per_kcycle(pairs, start_edge, last_word_edge);
+      $display("random_rate: %0d chunk pairs from 250 descriptors in %0d cycles, the busiest slice read %0d",
+               pairs, last_word_edge - start_edge, busiest);
+      $display("FIGURE random_chunk_pairs_per_kcycle %0d", rate);
+      $display("FIGURE random_bound_chunk_pairs_per_kcycle %0d", rate_per_kcycle(pairs, 0, busiest));
+   endtask
