@@ -166,6 +166,7 @@ own-checks: signoff-top
 	$(MAKE) -j1 -k --no-print-directory flat-sta flat-sta-cases check-targets check-targets-cases || status=1; \
 	$(MAKE) -j1 -k --no-print-directory check-top-bands check-top-bands-cases || status=1; \
 	$(MAKE) -j1 -k --no-print-directory check-ir-top check-ir-top-cases || status=1; \
+	$(MAKE) -j1 -k --no-print-directory check-rate check-rate-cases || status=1; \
 	echo $$status > build/signoff/own_checks.exit
 
 # The same scripts on the ECO databases, with their own output folders.  The

@@ -198,3 +198,49 @@ check-top-bands-cases:
 	  echo "$$case: rejected under '$$item'"; \
 	done; \
 	exit $$status
+
+# ============================================================================
+# Rate on random fiber pairs
+# ============================================================================
+
+# The sign-off goal reads the workload run, whose fibers have the same number
+# of non-empty chunks in every class.  This check holds the run on random
+# fiber pairs to the same minimum.
+.PHONY: check-rate check-rate-cases
+
+RATE_RUN    = random_rate
+RATE_FIGURE = random_chunk_pairs_per_kcycle
+RATE_LOGS   = build/bench/run.test=*$(RATE_RUN)*.log
+CHECK_RATE  = python3 scripts/check_rate.py --figure $(RATE_FIGURE) \
+              --limits signoff/scu.limits.toml --goal bench_chunk_pairs_per_kcycle
+
+check-rate:
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(RATE_LOGS)
+	@tests/run_bench.sh $(RATE_RUN) > $(CHECKS_DIR)/rate_bench.txt 2>&1; \
+	$(CHECK_RATE) --log "$$(ls $(RATE_LOGS) 2>/dev/null)" > $(CHECKS_DIR)/check_rate.txt 2>&1; code=$$?; \
+	cat $(CHECKS_DIR)/check_rate.txt; exit $$code
+
+# Each case edits the run's log.  The first three must be rejected, and the
+# last, whose figure meets the goal, accepted.
+rate_cases = no_figure=reject no_pass=reject unparsed=reject above_goal=accept
+
+check-rate-cases:
+	@rm -rf $(CHECKS_DIR)/rate_cases
+	@mkdir -p $(CHECKS_DIR)/rate_cases
+	@log=$$(ls $(RATE_LOGS) 2>/dev/null); \
+	[ -f "$$log" ] || { echo "no log of the run $(RATE_RUN); run make check-rate first"; exit 1; }; \
+	status=0; \
+	for entry in $(rate_cases); do \
+	  case=$${entry%%=*}; expected=$${entry#*=}; edited=$(CHECKS_DIR)/rate_cases/$$case.log; \
+	  case $$case in \
+	    no_figure)  grep -v "^FIGURE $(RATE_FIGURE) " $$log > $$edited;; \
+	    no_pass)    grep -v "BENCH PASS" $$log > $$edited;; \
+	    unparsed)   sed "s/^FIGURE $(RATE_FIGURE) .*/FIGURE $(RATE_FIGURE) 3.9k/" $$log > $$edited;; \
+	    above_goal) sed "s/^FIGURE $(RATE_FIGURE) .*/FIGURE $(RATE_FIGURE) 3999/" $$log > $$edited;; \
+	  esac; \
+	  if $(CHECK_RATE) --log $$edited > $$edited.check 2>&1; then verdict=accept; else verdict=reject; fi; \
+	  if [ $$verdict = $$expected ]; then echo "$$case: $$verdict as expected"; \
+	  else echo "$$case: $$verdict, expected $$expected"; status=1; fi; \
+	done; \
+	exit $$status

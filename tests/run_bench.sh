@@ -21,6 +21,18 @@ BENCH=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["
 INCLUDES=$(python3 -c 'import json; print(" ".join("-I" + d for d in json.load(open("design.json"))["bench"]["inc"]))')
 PERIOD_NS=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 mapfile -t RUNS < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+
+# Names given on the command line pick the runs that include those tests
+if [ $# -gt 0 ]; then
+   picked=()
+   for run in "${RUNS[@]}"; do
+      tests=",$(echo "$run" | sed -n 's/.*+test=\([^ ]*\).*/\1/p'),"
+      for name in "$@"; do
+         case "$tests" in *",$name,"*) picked+=("$run"); break;; esac
+      done
+   done
+   RUNS=("${picked[@]}")
+fi
 if [ -z "$RTL" ] || [ -z "$BENCH" ] || [ "${#RUNS[@]}" -eq 0 ]; then
    echo "run_bench: design.json lists no RTL, bench files or runs"
    exit 1
