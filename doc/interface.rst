@@ -192,9 +192,36 @@ dispatcher keeps every slice that has work busy across descriptor
 boundaries. It starts the map fetch of a descriptor only while every slice
 holds fewer than four descriptors, counting the one that the slice works on
 and every descriptor whose maps are being fetched, so a slice with work can
-wait while another slice works through a full queue. The sustained rate is
-at least 3,800 chunk pairs per 1,000 cycles for random fiber pairs with about
-32 matching chunks.
+wait while another slice works through a full queue. While a descriptor is
+transferred at every edge, the queue passes the dispatcher one descriptor
+every three cycles, so descriptors that keep no slice busy for three cycles
+can leave slices idle until the transfers pause.
+
+Chunk ``c`` of a fiber pair is read by slice ``c mod 4``, so a run of
+descriptors lasts as long as its busiest slice takes, and the rate depends on
+how evenly the matching chunks spread over the four classes. The rates below
+are counted in chunk pairs per 1,000 ``clk_core`` cycles with ``lane_ready``
+held at 1 and no fill traffic. A preloaded run counts from the edge at which
+``reg_req`` rises for the write that clears ``CONTROL.HOLD``, and a run offered
+at every edge from its first descriptor transfer, in each case to the edge of
+the last lane word.
+
+============================================================== =========== ================
+Traffic                                                        Start       Rate
+============================================================== =========== ================
+256 descriptors over fibers with 16 non-empty chunks in every  preloaded   at least 3,800
+class (about 32 matching chunks a pair)
+300 descriptors of 32 matching chunks, 8 in every class        every edge  at least 3,800
+250 descriptors over random fibers, every chunk non-empty      preloaded   below 3,800
+with probability one half (about 32 matching chunks a pair)
+============================================================== =========== ================
+
+The goal of 3,800 holds for fiber pairs whose matching chunks are spread
+evenly over the classes. Random fiber pairs miss it, because their busiest
+slice holds more than a quarter of the matching chunks. The testbench's draw
+reaches 3,753 against a bound of 3,935 set by its busiest slice (run
+``random_rate``, top-level verification, section 5), and draws with other seeds
+reach 3,458 to 3,789.
 
 The first lanes of a chunk pair are valid at most six ``clk_core`` edges after
 the edge at which its slice reads the chunk maps, not counting edges at which
