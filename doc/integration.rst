@@ -86,12 +86,12 @@ registers at SS, and ``lane_ready``, whose budget counts from the top's
 registers, missed setup while every path from a slice to the top had
 100 ps or more to spare.
 
-The insertion delay from the ``clk_core`` pin to the top's registers was
-674 ps at SS in the top of pass4 (Closure by class, section 7). For the
-final build see the sign-off record (clock latency of the top's sign-off
-run). The tile's tree must treat the block's ``clk_core`` pin as a sink with
-that delay, because the port budgets of section 4 count from the clock at
-the block's registers.
+The insertion delay from the ``clk_core`` pin to the top's registers of the
+delivered top, after its library update ECO, is 597.2 ps at SS in the
+twelfth pass (Closure by class, section 16.3), which did not record it at
+FF. The tile's tree
+must treat the block's ``clk_core`` pin as a sink with that delay, because
+the port budgets of section 4 count from the clock at the block's registers.
 
 3.2 Resets and test pins
 ------------------------
@@ -167,16 +167,25 @@ of 5.728 um, which together take 33.7% of its height. Measured from the
 slice's origin, the bands start at 5.632, 22.656, 39.680 and 56.640 um, so
 in ``u_slice1`` the first starts at 169.792 um.
 
-The top places an M6 obstruction of its own over every band and keeps its
-M6 supply straps off the slice column. No top metal may enter a band. The
-routed-top check ``make check-top-bands`` fails on any M6 wire, router patch
-or V5 or V6 cut of a top signal net inside a band, and the top's power grid
-step stops on any M6 strap in one. M7 wires and straps cross the bands.
+At the height of every band the top keeps M6 free across the whole block,
+from the west edge through the west strip, over the slice and through the
+east band to the east edge. Each of these 16 corridors has exactly the
+height of its band, so the tile can reach every band on M6 from the west
+edge and from the east edge. The top's floorplan places an M6 obstruction
+over each corridor, its M6 supply straps in the west strip and the east
+band stop short of the corridors, and its signal pins are on M4 and M5.
+The top's abstract (``scu.lef``) covers M6 everywhere except the
+corridors.
 
-The bands are kept free only over the slices. The top's M6 straps and
-signal wires in the west strip and the east band cross their heights, so
-the block leaves no open M6 path from its edge into a band, and how the
-broadcast reaches them is not settled.
+No top M6 shape and no V5 or V6 cut may enter a corridor. The top's power
+grid step stops on any such shape of a supply net or a pin. The routed-top
+check ``make check-top-bands`` fails on any M6 wire, strap, router patch or
+V5 or V6 cut of a top signal or supply net in a corridor, and the hand-off
+check fails on any M6 obstruction of ``scu.lef`` that reaches into one.
+
+The other top layers cross the corridors: M1 to M5 in the west strip and
+the east band, M7 wires and straps over the whole block, and the M8 and M9
+supply mesh. The M5 and M7 straps take no via where they cross a corridor.
 
 6 Supply
 ========
@@ -282,14 +291,15 @@ into ``build/handoff/scu_slice`` and ``build/handoff/scu``. None is
 committed. Each folder holds a ``MANIFEST.txt`` with the hash of every view
 and the file it was made from, and ``make handoff`` ends with a check that
 every view is present, complete and equal to its manifest
-(``make handoff-cases`` shows that check failing on each of 14 broken
+(``make handoff-cases`` shows that check failing on each of 15 broken
 views).
 
 ===================================== =====================================================
 File                                  Contents
 ===================================== =====================================================
 ``<level>.gds``                       layout, cells merged in (the top also the slice's)
-``<level>.lef``                       abstract; the slice's with M6 open at the four bands
+``<level>.lef``                       abstract; the slice's with M6 open at its four bands, the
+                                      top's at the 16 corridors of section 5
 ``<level>_slow.lib``                  timing model at SS, likewise ``_typical`` and ``_fast``
 ``<level>.v``                         netlist without tap, filler and decap cells
 ``<level>_slow.spef``                 extracted wires with the updated rules, likewise
@@ -308,8 +318,7 @@ because the kit's SRAM macros come without layouts.
 
 The top's models time the slices through their own models, so the clock
 insertion they carry on ``clk_core`` ends at the slices' clock pins and
-leaves out the slices' trees (at SS 191 ps on the rising edge in the pass6
-ECO's model, where the top's registers see 280 to 673 ps). A tile that
-balances its tree against this block takes the insertion of section 3.1
-instead. The frozen levels' own views stay under ``build/scu_slice``
-(``final.*`` and ``abstract/``) and ``build/scu`` (``final.*``).
+leaves out the slices' trees. A tile that balances its tree against this
+block takes the insertion to the top's registers of section 3.1 instead.
+The frozen levels' own views stay under ``build/scu_slice`` (``final.*``
+and ``abstract/``) and ``build/scu`` (``final.*``).
