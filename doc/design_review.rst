@@ -116,3 +116,62 @@ table below.
      - Slice pins one M6 track from a reserve band, and top wires to the M4 write pins that end inside a band, gave the top router spacing and short markers on M6.
      - Every slice pin is kept clear of the bands, by two M6 tracks for the M6 pins and by 0.25 um for the M4 pins.
      - pin clearance item of the floorplan check, and a band check on the routed top
+
+3 Third review
+==============
+
+The packed descriptor queue and the live level of the register crossing
+changed the architecture, so both were reviewed from the specifications in
+the same way. The review worked the queue's port cycles, buffer, tail and
+word counts in a cycle model of the plan, and the crossing's timing by hand.
+Its findings are listed in the table below.
+
+.. list-table:: Third review
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - T1
+     - medium
+     - A read commits at the last ``clk_core`` edge before the top level's flip-flops are cleared. The acknowledge level and the held read data are then 1 and valid for one ``clk_core`` cycle, and where a ``clk_reg`` edge samples the acknowledge in that cycle (about 19% of phases at the rated clocks), the access ends with ``reg_rdata`` 0 and ``REG_STATUS.ABORT`` clear.
+     - None in this layout. The held read data would have to stay out of the ``clk_core`` reset and load only at a commit. The case is listed as open in the verification plan.
+     - not covered: the bench's reset runs do not place a commit on that edge
+   * - T2
+     - low
+     - A request raised at the edge at which the synchronized live level falls is later than four ``clk_core`` cycles plus two ``clk_reg`` cycles after ``rst_core_n`` falls, but ends as an abort.
+     - None needed: a request is aborted only when its rise is registered at or before the edge that shows the fall, which comes at most four ``clk_core`` cycles plus two ``clk_reg`` cycles after ``rst_core_n`` falls.
+     - bench run ``reg_abort`` (requests 0.3 to 24.3 ns into a reset)
+   * - T3
+     - low
+     - The register that holds the last synchronized live level takes the ``clk_reg`` reset and resets to 1, so a ``clk_reg`` reset inside a long ``clk_core`` reset shows a fall and aborts a request that must wait.
+     - None needed: that register is left out of the ``clk_reg`` reset like the synchronizer, as design specification section 6.1 now states.
+     - bench run ``reg_abort`` (first access after a ``clk_reg`` reset)
+   * - T4
+     - low
+     - ``desc_ready`` is registered and leaves out a pop of the same cycle, so it stays 0 for one cycle after the pop that makes room in a full queue.
+     - Interface specification section 4 states the one-cycle lag.
+     - not covered: the bench sets no time by which ``desc_ready`` rises
+   * - T5
+     - low
+     - The six-entry tail reaches six entries at one transfer an edge, so one more cycle between a group's forming and its first write would lose a descriptor.
+     - None needed: a group starts in the cycle in which its fourth entry waits, its three words take the port in the next three cycles ahead of every read, and its entries leave at the third. The tail then holds at most six.
+     - bench runs ``backtoback`` and ``random``; a unit bench of the queue alone (40,000 random descriptors in order) was run once and is not kept
+   * - T6
+     - low
+     - With ``clk_core`` below about 600 MHz, a ``clk_reg`` reset can clear the held address and write data after the ``clk_core`` side has seen the request level and before its commit edge, so a mix of old and cleared bits can be committed.
+     - None in this layout. The held fields would have to stay out of the ``clk_reg`` reset. The case is listed as open in the verification plan.
+     - not covered: the bench runs the rated clocks
+
+The review also worked these cases, which held: the word count (at most 195
+of 256 words in use), the port budget at one transfer an edge (0.94 port
+cycles a cycle, with reads in one cycle of four), the supply to the
+dispatcher in a model of 3,000 cycles at every phase and of 50 random
+stall patterns, a lone descriptor's latency (one edge, as before), the
+hand-over from the SRAM back to the tail, a ``clk_core`` reset during a
+group write, the abort of a request waiting in ``RELEASE``, a request raised
+after the fall that waits through a long reset, two ``clk_core`` resets one
+or two cycles apart, and ``clk_core`` at 10 MHz.

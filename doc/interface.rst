@@ -124,7 +124,9 @@ that slice's memories for one cycle, in which the slice starts no chunk read.
 
 A descriptor is transferred at an edge at which ``desc_valid`` and
 ``desc_ready`` are 1. The block queues up to 256 descriptors and processes them
-in transfer order. ``desc_ready`` is 1 while the queue has room.
+in transfer order. ``desc_ready`` is 1 while the queue has room, except that
+after the dispatcher takes a descriptor from a full queue it rises one edge
+later.
 
 =========== ========== =============================================================
 desc_data   Field      Description

@@ -221,8 +221,9 @@ acknowledge level with held read data, synchronized back. A ready level from
 the ``clk_core`` side tells the ``clk_reg`` side that the core is out of
 reset and has seen the request low. A live level, low exactly while the
 ``clk_core`` logic is in reset, is synchronized by flip-flops that a
-``clk_reg`` reset does not clear, and its fall ends a request that is still
-waiting to start as an abort. Each synchronizer is a ``scu_sync`` of two flip-flops. The crossing
+``clk_reg`` reset does not clear, as is the register that holds its last
+value, and its fall ends a request that is still waiting to start as an
+abort. Each synchronizer is a ``scu_sync`` of two flip-flops. The crossing
 paths are bounded by ``set_max_delay -ignore_clock_latency`` to one
 ``clk_core`` period, with hold checks removed, because the held data is
 stable for several cycles of both clocks before it is sampled.
