@@ -777,3 +777,48 @@ the tenth pass's.
      - 0
      - 0 router markers, deck clean
      - cells 4,519.6
+
+The thirteenth pass (closure record, section 17) builds both levels from an
+empty build folder on a new machine, with the register port and queue
+mends and the top's M6 corridors (commits 4bd9075 to ad7a848), 8 threads a
+stage.
+
+.. list-table:: Runs of the thirteenth pass
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - pass13
+     - scu_slice
+     - GDS, sign-off
+     - +22.6
+     - 0
+     - +5.9 ps (FF)
+     - 0
+     - 0 router markers, deck clean
+     - cells 2,888.8
+   * - pass13-kit
+     - scu_slice (ECO'd)
+     - GDS, sign-off
+     - +11.3
+     - 0
+     - +8.2 ps (FF)
+     - 0
+     - 0 router markers, deck clean
+     - cells 2,898.5
+   * - pass13-trial-slice-tree
+     - scu_slice (copy of the pass13 placed database)
+     - tree stage with its last part in a session of its own
+     - not compared
+     - not compared
+     - not compared
+     - not routed
+     - not routed
+     - database equal to pass13's
