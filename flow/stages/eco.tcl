@@ -84,6 +84,10 @@ read_spef -corner fast $level_dir/eco_before.spef
 # Repair
 # ----------------------------------------------------------------------------
 
+if {$level eq "scu"} {
+  source $script_dir/../scu/slice_reset.tcl
+}
+
 set signatures [net_signatures $block]
 set masters {}
 foreach inst [$block getInsts] {
