@@ -813,6 +813,24 @@ stage.
      - 0
      - 0 router markers, deck clean
      - cells 2,898.5
+   * - pass13
+     - scu
+     - GDS, sign-off
+     - +7.7
+     - 0
+     - +4.3 ps (FF)
+     - 0
+     - 0 router markers, deck clean
+     - cells 4,900.6
+   * - pass13-kit
+     - scu (ECO'd)
+     - GDS, sign-off
+     - +10.2
+     - 0
+     - +4.9 ps (FF)
+     - 0
+     - 0 router markers, deck clean
+     - cells 4,916.7
    * - pass13-trial-slice-tree
      - scu_slice (copy of the pass13 placed database)
      - tree stage with its last part in a session of its own
