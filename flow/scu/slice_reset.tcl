@@ -68,4 +68,23 @@ if {$slice_count != 4} {
   error "slice reset: $slice_count slices found, not 4"
 }
 
+# The repair below locks every cell that was there before it, these
+# buffers included, so they are legalised here with all others locked.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match *_reset_buffer [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+legalize_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+  if {[string match u_slice?_reset_buffer [$inst getName]]} {
+    puts "slice reset: [$inst getName] at [$inst getLocation]"
+  }
+}
+
 global_connect
