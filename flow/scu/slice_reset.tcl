@@ -2,7 +2,8 @@
 # slice_reset.tcl  own reset branch for each slice
 # ============================================================================
 
-# Sourced by the ECO stage of the top before its repair.  A slice's
+# Sourced by the ECO stage of the top after the start of its incremental
+# global route and before its repair.  A slice's
 # rst_core_n is a data input, timed against the slice's own reset register.
 # repair_design hangs the four pins on the chain that spreads core_reset_n
 # over the top's flops, and in the thirteenth pass slice 0's pin sat behind
@@ -68,8 +69,7 @@ if {$slice_count != 4} {
   error "slice reset: $slice_count slices found, not 4"
 }
 
-# The repair below locks every cell that was there before it, these
-# buffers included, so they are legalised here with all others locked.
+# Legalised here with every other cell locked, so that nothing else moves.
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![string match *_reset_buffer [$inst getName]]} {

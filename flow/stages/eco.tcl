@@ -84,16 +84,18 @@ read_spef -corner fast $level_dir/eco_before.spef
 # Repair
 # ----------------------------------------------------------------------------
 
-if {$level eq "scu"} {
-  source $script_dir/../scu/slice_reset.tcl
-}
-
 set signatures [net_signatures $block]
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+
+# The global router routes only the nets that change after its start, so
+# the top's branch edit comes here.
+if {$level eq "scu"} {
+  source $script_dir/../scu/slice_reset.tcl
+}
 
 # Flat timing reads hold inside the slice a few ps worse than the slice
 # alone, and the whole detailed route below moves the repaired wires again:
