@@ -11,10 +11,10 @@
 # that path with 24.2 ps at SS, and flat timing missed it by 3.6 ps, because
 # the view's scalar setup value reads the slice's own input path 28 ps
 # shorter than the flat netlist does.  Each pin is therefore taken off the
-# chain and driven by a buffer of its own beside the root, and the repair
-# that follows buffers the new nets.
+# chain and driven by a branch of its own from the root.
 
 set reset_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set repeat_um    70.0
 set reset_root   [$block findNet core_reset_n]
 if {$reset_root eq "NULL"} {
   error "slice reset: no net core_reset_n"
@@ -41,14 +41,26 @@ foreach inst [$block getInsts] {
   set old_net    [$reset_pin getNet]
   $reset_pin disconnect
 
-  set buffer [odb::dbInst_create $block $reset_master ${slice_name}_reset_buffer]
-  set branch [odb::dbNet_create $block ${slice_name}_reset_n]
-  [$buffer findITerm A] connect $reset_root
-  [$buffer findITerm Y] connect $branch
-  $reset_pin connect $branch
-  $buffer setLocation $root_x $root_y
-  $buffer setPlacementStatus PLACED
-  puts "slice reset: $slice_name/rst_core_n moved from [$old_net getName] to [$branch getName]"
+  # One buffer beside the root, then a repeater at every repeat_um up the
+  # west strip to the pin's height.  Slice 0's pin lies 210 um from the
+  # root, and one BUFx24 driving that wire alone gave the pin a 271 ps edge
+  # against the slice view's 150 ps limit.
+  lassign [$reset_pin getAvgXY] found pin_x pin_y
+  set steps  [expr {int(ceil(abs($pin_y - $root_y) / ($repeat_um * [[ord::get_db_tech] getDbUnitsPerMicron])))}]
+  set input  $reset_root
+  for {set step 0} {$step < max($steps, 1)} {incr step} {
+    set suffix [expr {$step == 0 ? "" : "_$step"}]
+    set buffer [odb::dbInst_create $block $reset_master ${slice_name}_reset_buffer$suffix]
+    set branch [odb::dbNet_create $block ${slice_name}_reset_n$suffix]
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $branch
+    set y [expr {$root_y + ($pin_y - $root_y) * $step / max($steps, 1)}]
+    $buffer setLocation $root_x $y
+    $buffer setPlacementStatus PLACED
+    set input $branch
+  }
+  $reset_pin connect $input
+  puts "slice reset: $slice_name/rst_core_n moved from [$old_net getName] to [$input getName], [expr {max($steps, 1)}] buffers in its branch"
   incr slice_count
 
   # Buffers of the old chain that drove only this pin go with it.
@@ -72,7 +84,7 @@ if {$slice_count != 4} {
 # Legalised here with every other cell locked, so that nothing else moves.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match *_reset_buffer [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match u_slice?_reset_buffer* [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -82,7 +94,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 foreach inst [$block getInsts] {
-  if {[string match u_slice?_reset_buffer [$inst getName]]} {
+  if {[string match u_slice?_reset_buffer* [$inst getName]]} {
     puts "slice reset: [$inst getName] at [$inst getLocation]"
   }
 }
