@@ -267,11 +267,8 @@ logic, and drives the distributed reset from one more register. Every other
 flip-flop of the top level takes that reset synchronously, so the top level
 enters and leaves reset at one edge, and maps to a scan flip-flop (ASAP7 has
 no scan flip-flop with an asynchronous reset). The slice registers its reset
-once more, so the slices follow one edge later. At the top, each slice's
-reset input has a buffer of its own beside the distributed reset's driver,
-apart from the buffer tree that reaches the top's flip-flops, because that
-input is timed against a register inside the slice. In mode shift
-``test_mode`` bypasses the synchronizers.
+once more, so the slices follow one edge later. In mode shift ``test_mode``
+bypasses the synchronizers.
 
 The ready and valid outputs of each domain are ANDed with its raw reset, so
 no transfer completes at an edge at which the reset is low. SRAM enables come

@@ -840,3 +840,56 @@ stage.
      - not routed
      - not routed
      - database equal to pass13's
+
+The fourteenth pass (closure record, section 18) tried an own reset branch
+for each slice in the top's ECO stage, on the thirteenth pass's build
+folder, 8 threads a stage. The branch was taken back out of the flow.
+
+.. list-table:: Runs of the fourteenth pass
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - pass14-branch-1 (cfa67d6)
+     - scu
+     - touch-up extraction, stopped (ODB-0390, buffers left on the root cell)
+     - not compared
+     - not compared
+     - not compared
+     - not compared
+     - 0 router markers
+     - not compared
+   * - pass14-branch-2 (2f9a0a5)
+     - scu
+     - GDS; flat timing failed its annotation (branch nets without wires)
+     - +4.5 (flat)
+     - 0
+     - +5.6 ps (FF, flat)
+     - not compared
+     - not run
+     - not compared
+   * - pass14-branch-3 (489d194)
+     - scu
+     - GDS, sign-off FAIL (one slew miss); library update ECO stopped (RSZ-0074)
+     - +9.0
+     - 0
+     - +4.0 ps (FF)
+     - not compared
+     - 0 router markers, deck clean
+     - cells 4,902
+   * - pass14-slice-eco-check
+     - scu_slice (scratch copy of the route)
+     - ECO stage
+     - not compared
+     - not compared
+     - not compared
+     - not compared
+     - not compared
+     - database equal to pass13's
