@@ -136,10 +136,10 @@ Its findings are listed in the table below.
      - Fix
      - Cover
    * - T1
-     - medium
-     - A read commits at the last ``clk_core`` edge before the top level's flip-flops are cleared. The acknowledge level and the held read data are then 1 and valid for one ``clk_core`` cycle, and where a ``clk_reg`` edge samples the acknowledge in that cycle (about 19% of phases at the rated clocks), the access ends with ``reg_rdata`` 0 and ``REG_STATUS.ABORT`` clear.
-     - None in this layout. The held read data would have to stay out of the ``clk_core`` reset and load only at a commit. The case is listed as open in the verification plan.
-     - not covered: the bench's reset runs do not place a commit on that edge
+     - medium, not a fault
+     - A read commits at the last ``clk_core`` edge before the top level's flip-flops are cleared, so the acknowledge level is 1 for one ``clk_core`` cycle. Where a ``clk_reg`` edge samples it in that cycle, and the held read data were cleared with the acknowledge, the access would end with ``reg_rdata`` 0 and ``REG_STATUS.ABORT`` clear.
+     - None needed: the held read data takes no reset and loads only at a commit (design specification, section 6.1). A ``clk_reg`` edge that samples the acknowledge ends the read with the value read, and one that misses it ends the read as an abort.
+     - not covered by a bench run: the bench's reset runs do not place a commit on that edge
    * - T2
      - low
      - A request raised at the edge at which the synchronized live level falls is later than four ``clk_core`` cycles plus two ``clk_reg`` cycles after ``rst_core_n`` falls, but ends as an abort.
@@ -161,10 +161,10 @@ Its findings are listed in the table below.
      - None needed: a group starts in the cycle in which its fourth entry waits, its three words take the port in the next three cycles ahead of every read, and its entries leave at the third. The tail then holds at most six.
      - bench runs ``backtoback`` and ``random``; a unit bench of the queue alone (40,000 random descriptors in order) was run once and is not kept
    * - T6
-     - low
-     - With ``clk_core`` below about 600 MHz, a ``clk_reg`` reset can clear the held address and write data after the ``clk_core`` side has seen the request level and before its commit edge, so a mix of old and cleared bits can be committed.
-     - None in this layout. The held fields would have to stay out of the ``clk_reg`` reset. The case is listed as open in the verification plan.
-     - not covered: the bench runs the rated clocks
+     - low, not a fault
+     - With ``clk_core`` below about 600 MHz, a ``clk_reg`` reset after the ``clk_core`` side has seen the request level and before its commit edge would, if it cleared the held address and write data, let a mix of old and cleared bits be committed.
+     - None needed: the held address and write data take no reset and load only when an access starts (design specification, section 6.1), so a ``clk_reg`` reset leaves the access as the ``clk_core`` side saw it.
+     - not covered by a bench run: the bench runs the rated clocks
 
 The review also worked these cases, which held: the word count (at most 195
 of 256 words in use), the port budget at one transfer an edge (0.94 port

@@ -189,15 +189,14 @@ may emit words of a later descriptor while another slice still works on an
 earlier one.
 
 With ``lane_ready`` held at 1, each slice reads one chunk pair per cycle
-except in cycles in which it takes a slot write. Within the limit below, the
+except in cycles in which it takes a slot write. Within the limits below, the
 dispatcher keeps every slice that has work busy across descriptor
-boundaries. It starts the map fetch of a descriptor only while every slice
-holds fewer than four descriptors, counting the one that the slice works on
-and every descriptor whose maps are being fetched, so a slice with work can
-wait while another slice works through a full queue. While a descriptor is
-transferred at every edge, the queue passes the dispatcher one descriptor
-every three cycles, so descriptors that keep no slice busy for three cycles
-can leave slices idle until the transfers pause.
+boundaries. It takes at most one descriptor every four cycles, so a slice
+whose descriptors hold fewer than four matching chunks each can idle between
+them. It starts the map fetch of a descriptor only while every slice holds
+fewer than four descriptors, counting the one that the slice works on and
+every descriptor whose maps are being fetched, so a slice with work can wait
+while another slice works through a full queue.
 
 Chunk ``c`` of a fiber pair is read by slice ``c mod 4``, so a run of
 descriptors lasts as long as its busiest slice takes, and the rate depends on

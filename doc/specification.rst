@@ -223,9 +223,11 @@ reset and has seen the request low. A live level, low exactly while the
 ``clk_core`` logic is in reset, is synchronized by flip-flops that a
 ``clk_reg`` reset does not clear, as is the register that holds its last
 value, and its fall ends a request that is still waiting to start as an
-abort. Each synchronizer is a ``scu_sync`` of two flip-flops. The crossing
-paths are bounded by ``set_max_delay -ignore_clock_latency`` to one
-``clk_core`` period, with hold checks removed, because the held data is
+abort. The held address, write data and read data take no reset and load
+only when an access starts or commits, so a reset of either domain leaves
+them as they were. Each synchronizer is a ``scu_sync`` of two flip-flops.
+The crossing paths are bounded by ``set_max_delay -ignore_clock_latency`` to
+one ``clk_core`` period, with hold checks removed, because the held data is
 stable for several cycles of both clocks before it is sampled.
 
 Clock gates are ICGx1 cells behind ``scu_clock_gate``. Each gates a group of

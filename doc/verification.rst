@@ -315,15 +315,6 @@ The following are not judged by the bench:
   its own with seeds 1 to 30, it gave 3,458 to 3,789 chunk pairs per 1,000
   cycles against bounds of 3,507 to 3,893, and three of the bounds reached
   3,800.
-* A read whose commit edge is the last ``clk_core`` edge before the top level
-  enters reset. Its acknowledge and read data last one ``clk_core`` cycle, and
-  where the ``clk_reg`` side samples that acknowledge, the read ends with
-  ``reg_rdata`` 0 and ``REG_STATUS.ABORT`` clear (design review, section 3, finding T1).
-  This is a fault of the design that no run reaches.
-* A ``clk_reg`` reset between the ``clk_core`` side's sight of a request and
-  its commit edge, which needs ``clk_core`` below about 600 MHz. The held
-  fields can then be cleared within a ``clk_core`` setup window (design
-  review, section 3, finding T6). The bench runs the rated clocks only.
 * Words split by ``LANES`` below eight. The model supports the split, but the
   build has eight lanes, so no run produces one.
 * Scan ports, which stay at 0.
