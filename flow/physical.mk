@@ -33,7 +33,7 @@ endef
 # Stages after placement, shared by both levels
 # ============================================================================
 
-# routed_stages(directory, level, SDC, extra inputs, extra stream pairs)
+# routed_stages(directory, level, SDC, extra inputs, extra stream pairs, extra ECO inputs)
 define routed_stages
 $(1)/cts.sha256: $(1)/place.odb FORCE
 	$$(call stage_stamp,$(1)/place.odb $(3) $(4) flow/stages/cts.tcl flow/stages/cts_legalise.tcl $$(stage_helpers) $$(flow_helpers))
@@ -54,7 +54,7 @@ $(1)/route.odb: $(1)/detail_route.sha256
 # Where the ECO's incremental detailed route stops after its retries, the
 # block is routed again whole from the ECO's guides.
 $(1)/eco.sha256: $(1)/route.odb FORCE
-	$$(call stage_stamp,$(1)/route.odb $(3) $(4) flow/stages/eco_extract.tcl flow/stages/eco.tcl flow/stages/eco_route.tcl flow/stages/eco_reroute.tcl $$(stage_helpers) $$(flow_helpers))
+	$$(call stage_stamp,$(1)/route.odb $(3) $(4) flow/stages/eco_extract.tcl flow/stages/eco.tcl flow/stages/eco_route.tcl flow/stages/eco_reroute.tcl $(6) $$(stage_helpers) $$(flow_helpers))
 $(1)/eco.odb: $(1)/eco.sha256
 	rm -f $(1)/eco_global.odb
 	LEVEL=$(2) LEVEL_DIR=$(1) LEVEL_SDC=$(3) $$(OPENROAD) -log $(1)/logs/eco_extract.log flow/stages/eco_extract.tcl
@@ -160,7 +160,7 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/place.sha256
 	$(OPENROAD) -log $(TOP_DIR)/logs/place.log flow/scu/place.tcl
 
 # The slices are routed as their abstracts and streamed from their own GDS.
-$(eval $(call routed_stages,$(TOP_DIR),scu,$(TOP_SDC),$(slice_views),$(SLICE_DIR)/abstract/scu_slice.lef $(SLICE_DIR)/final.gds))
+$(eval $(call routed_stages,$(TOP_DIR),scu,$(TOP_SDC),$(slice_views),$(SLICE_DIR)/abstract/scu_slice.lef $(SLICE_DIR)/final.gds,flow/scu/slice_reset.tcl))
 
 # The top is drawn in two pictures, M2 to M4 and M5 to M7, by one run.
 $(IMAGE_DIR)/scu_route_upper.png: $(IMAGE_DIR)/scu_route.png ;

@@ -52,12 +52,16 @@ flat-sta:
 # reject at the case's corner under its own item, which passes there without
 # it, and under no item that passes without it.  The corner is one where the
 # item passes in the baseline, because a fault under an item that already
-# fails shows nothing.
+# fails shows nothing.  A port reference taken over the slices' registers
+# also moves every port budget by the change in the reference latency, so
+# that case may fail setup and hold at its corner as well (-12.3 ps of hold
+# on fill_data in the fifteenth pass).
 FLAT_STA_FAULTS       = python3 tests/cases/flat_sta_faults.py
 flat_sta_cases        = missing_spef=slow.inputs slice_not_linked=slow.link \
                         unannotated_net=slow.annotation short_period=fast.setup \
                         hold_uncertainty=slow.hold reference_over_slices=slow.reference \
                         open_lane_outputs=slow.unconstrained unbounded_reset=fast.unconstrained
+flat_sta_case_moved   = reference_over_slices=slow.setup reference_over_slices=slow.hold
 flat_sta_case_corners = $(sort $(foreach entry,$(flat_sta_cases),$(word 2,$(subst =, ,$(subst ., ,$(entry))))))
 
 flat-sta-cases:
@@ -88,11 +92,15 @@ flat-sta-cases:
 	    echo "$$case: accepted, so the check missed the fault"; status=1; continue; fi; \
 	  if ! grep -q "^FAIL  $$item " $$rows 2>/dev/null; then \
 	    echo "$$case: rejected, but not under '$$item'"; status=1; continue; fi; \
-	  others=$$(grep '^FAIL' $$rows | awk '{print $$2}' | grep -vx "$$item" \
-	    | while read key; do grep -q "^FAIL  $$key " $$baseline || echo $$key; done); \
+	  moved=" $(flat_sta_case_moved) "; \
+	  others=; also=; \
+	  for key in $$(grep '^FAIL' $$rows | awk '{print $$2}' | grep -vx "$$item"); do \
+	    grep -q "^FAIL  $$key " $$baseline && continue; \
+	    case "$$moved" in *" $$case=$${key#flat_sta.func.} "*) also="$$also $$key";; *) others="$$others $$key";; esac; \
+	  done; \
 	  if [ -n "$$others" ]; then \
-	    echo "$$case: rejected under '$$item', but also under" $$others; status=1; continue; fi; \
-	  echo "$$case: rejected under '$$item'"; \
+	    echo "$$case: rejected under '$$item', but also under$$others"; status=1; continue; fi; \
+	  echo "$$case: rejected under '$$item'$${also:+, and under$$also with the port budgets it moves}"; \
 	done; \
 	exit $$status
 

@@ -26,10 +26,20 @@ set hold_margin [dict get {scu_slice 12.0 scu 6.0} $level]
 # more setup uncertainty, it read +10.4 ps on slice 3's after three swaps
 # and five Vt swaps elsewhere, and the route left the path as it was, at
 # -4.0 ps.  The touch-up's setup repair therefore swaps no pins.
+#
+# At the top it also inserts no buffers.  On the incremental global route
+# the resizer could build no buffer tree for most top nets (RSZ-0075), and
+# with the slices' reset branches in place it stopped on one whose guides
+# reached one of its four pins (RSZ-0074, u_regs/u_core/_0810_).  The
+# thirteenth pass's top touch-up inserted none and resized 12 cells.
+set ::skip_buffering [dict get {scu_slice 0 scu 1} $level]
 rename repair_timing repair_timing_with_swaps
 proc repair_timing {args} {
   if {"-setup" in $args} {
     lappend args -skip_pin_swap
+    if {$::skip_buffering} {
+      lappend args -skip_buffering
+    }
   }
   repair_timing_with_swaps {*}$args
 }

@@ -91,6 +91,12 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# The global router routes only the nets that change after its start, so
+# the top's branch edit comes here.
+if {$level eq "scu"} {
+  source $script_dir/../scu/slice_reset.tcl
+}
+
 # Flat timing reads hold inside the slice a few ps worse than the slice
 # alone, and the whole detailed route below moves the repaired wires again:
 # in the slice's fifth pass an SRAM data input repaired to +10 ps on these
