@@ -87,9 +87,9 @@ registers, missed setup while every path from a slice to the top had
 100 ps or more to spare.
 
 The insertion delay from the ``clk_core`` pin to the top's registers of the
-delivered top, after its library update ECO, is 307.9 to 680.3 ps at SS
-(mean 643.7 ps) and 178.4 to 389.8 ps at FF (mean 369.5 ps) in the
-thirteenth pass (Closure by class, section 17.3). The tile's tree must
+delivered top, after its library update ECO, is 306.6 to 679.6 ps at SS
+(mean 643.3 ps) and 177.5 to 389.6 ps at FF (mean 369.3 ps) in the
+fifteenth pass (Closure by class, section 19). The tile's tree must
 treat the block's ``clk_core`` pin as a sink with the mean delay, because
 the port budgets of section 4 count from the mean clock at the block's
 registers.

@@ -893,3 +893,57 @@ folder, 8 threads a stage. The branch was taken back out of the flow.
      - not compared
      - not compared
      - database equal to pass13's
+
+The fifteenth pass (closure record, section 19) redoes the top from its ECO
+stage with each slice's reset input on a repeated branch of its own, and
+the top's library update ECO with no rebuffering in its touch-up (commit
+8f42d72), 8 threads a stage. The slices are the thirteenth pass's.
+
+.. list-table:: Runs of the fifteenth pass
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - pass15-first-signoff
+     - scu
+     - GDS, sign-off FAIL on levels (slice GDS streamed again, slices read at 0 W)
+     - +6.8
+     - 0
+     - +2.5 ps (FF)
+     - not compared
+     - 0 router markers, deck clean
+     - cells 4,902.3
+   * - pass15-slice
+     - scu_slice and scu_slice (ECO'd), new GDS
+     - sign-off PASS, 28 and 29 checks
+     - +22.6, +11.3
+     - 0
+     - +5.9 ps, +8.2 ps (FF)
+     - not compared
+     - 0 router markers, deck clean
+     - cells 2,888.8, 2,898.5
+   * - pass15
+     - scu
+     - GDS, sign-off OPEN (ir)
+     - +6.8
+     - 0
+     - +2.5 ps (FF)
+     - not compared
+     - 0 router markers, deck clean
+     - cells 4,902.3
+   * - pass15-kit
+     - scu (ECO'd)
+     - GDS, sign-off OPEN (ir)
+     - +10.1
+     - 0
+     - +6.0 ps (FF)
+     - not compared
+     - 0 router markers, deck clean
+     - cells 4,918.9
